@@ -66,3 +66,9 @@ min = 100.0
 [[goal]]
 figure = "bench_max_copy_latency_cycles"
 max = 6
+
+# outline fixed at rtl freeze: die of 537.354 um by 136.08 um, from 48%
+# starting utilization of the frozen netlist in a 4:1 strip
+[[goal]]
+figure = "die_area_um2"
+max = 73124
