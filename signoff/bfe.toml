@@ -76,6 +76,13 @@ name = ["scan_in*", "scan_out*"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
+# the scan enable is timed in shift only, with half the period on the tester's
+# side; functional mode holds it low
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+
 # each neighbor drives the edge through a x4 buffer and loads it with one
 # register input and about 20 um of wire
 [[timing.port]]
