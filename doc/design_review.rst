@@ -154,3 +154,30 @@ Second reading
      - The setting is a 13-bit position from 1 to 4,096, with 0 meaning no local
        bit.
      - bench run ``regs``, model tests
+
+Testbench gaps
+--------------
+
+The cases below are gaps of the testbench and its sign-off runs, found after
+RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - V-2
+     - minor
+     - A table command for a lane beyond ``LANES`` that takes an ingress cycle
+       passes the testbench, which accepted such a command with or without a
+       bubble, although the interface gives it none.
+     - The scoreboard expects no ingress cycle for such a command. The run
+       ``rewrite`` makes a write and a read for each of lanes 10 to 15 against
+       back-to-back beats, watches ``in_ready`` in every cycle from ``cfg_req``
+       to ``cfg_ack``, and reads the addressed words back from every lane.
+     - bench run ``rewrite``, which fails on an RTL copy that gives the command
+       an ingress cycle

@@ -79,7 +79,8 @@ Checks
    * - ``in_ready``
      - high in every cycle with ``eg_ready`` high for four cycles, except one
        cycle for each table command, and exactly one such cycle for a command
-       made with ``eg_ready`` high throughout
+       made with ``eg_ready`` high throughout, none for a command for a lane
+       beyond ``LANES``
    * - outputs between edges
      - no control output of either domain changes between edges of its clock,
        which also rules out a path from ``in_valid`` to ``in_ready`` or from
@@ -266,8 +267,11 @@ The testbench takes ``+test=NAME`` and, for the random runs, ``+seed=N``.
      - Register map, Requests that meet
    * - ``+test=rewrite``
      - rewrites that clear bits, readback after each, commands for lanes 10, 13
-       and 15, a 16-beat packet that straddles table writes, then rewrites and
-       readbacks of words in use by running traffic
+       and 15, a 16-beat packet that straddles table writes, rewrites and
+       readbacks of words in use by running traffic, then a write and a read for
+       each of lanes 10 to 15 against back-to-back beats, with ``in_ready``
+       watched from ``cfg_req`` to ``cfg_ack`` and the words read back from every
+       lane
      - DR-1, Table commands
    * - ``+test=stall``
      - bubbles of 1 to 3 cycles against stalls of 1, 2, 3 and 6 cycles at 8 offsets,
@@ -389,6 +393,13 @@ RTL, 135 were caught in the four-state simulator. The five that were not are
 reset values of pipeline valid bits and of the responder's abort flag, which the
 next cycle overwrites.
 
+At 10 lanes, a copy of the RTL that issues a command for a lane beyond ``LANES``
+into the pipeline fails ``rewrite`` in Verilator. Its directed cases report the
+command's ingress cycle and a readback of zero until the run stops at 20
+failures. Run with the directed cases left out, the part against back-to-back
+beats reports ``in_ready`` low in one of the 49 cycles of the write to lane 10,
+and in one cycle of each later command.
+
 Mutants and coverage
 --------------------
 
@@ -448,5 +459,3 @@ Not covered
 - A core reset that ends before the register reset has acted at power-up, which
   the interface rules out. The testbench holds the core reset until the register
   reset has acted.
-- A table command for a lane beyond ``LANES`` is accepted with or without an
-  ingress cycle, although the interface gives it none.

@@ -228,6 +228,10 @@ module bfe_tb;
   longint rate_cycles;
   longint rate_in;
   longint rate_out;
+  bit ready_watch = 1'b0;
+  longint watch_cycles;
+  longint watch_bubbles;
+  longint watch_offered;
 
   // drivers
   bit beat_pending = 1'b0;
@@ -532,7 +536,7 @@ module bfe_tb;
         packet_copy[lane] = 1'b1;
     end
     beat.resid = data & ~union_mask;
-    if (command_active && command_write && !command_applied && data != '0 &&
+    if (command_active && command_write && !command_applied && command_lane < LANES && data != '0 &&
         command_table == packet_table && command_chunk == chunk)
       command_touched = 1'b1;
 
@@ -751,6 +755,14 @@ module bfe_tb;
         end
       end
 
+      if (ready_watch) begin
+        watch_cycles++;
+        if (in_ready !== 1'b1)
+          watch_bubbles++;
+        if (in_valid === 1'b1)
+          watch_offered++;
+      end
+
       if (rate_window) begin
         rate_cycles++;
         if (in_valid === 1'b1 && in_ready === 1'b1)
@@ -919,9 +931,8 @@ module bfe_tb;
           fail("bench: traffic used a table word while its write had no known ingress cycle");
         apply_command();
       end
-      // the interface leaves open whether a command for a lane beyond LANES takes a slot
-      if (command_clean && command_slots != 1 && !(command_lane >= LANES && command_slots == 0))
-        fail($sformatf("table command took %0d ingress cycles", command_slots));
+      if (command_clean && command_slots != (command_lane < LANES ? 1 : 0))
+        fail($sformatf("table command for lane %0d took %0d ingress cycles", command_lane, command_slots));
       command_active = 1'b0;
       tbl_cmd_value = data & TBL_CMD_MASK;
       tbl_cmd_other = '0;
@@ -1833,7 +1844,54 @@ module bfe_tb;
       end
     join
     drain();
+
+    // commands for lanes beyond LANES against back-to-back beats
+    table_check(0, 3, 0);
+    traffic_stop = 1'b0;
+    fork
+      traffic(0, 0);
+      begin
+        wait_core(20);
+        for (lane = LANES; lane < 16; lane++) begin
+          chunk = lane % 4;
+          stage_word(~table_word[lane % LANES][3][chunk]);
+          watch_ready(lane, 1'b0, chunk);
+          watch_ready(lane, 1'b1, chunk);
+        end
+        traffic_stop = 1'b1;
+      end
+    join
+    drain();
+    for (chunk = 0; chunk < 4; chunk++)
+      for (lane = 0; lane < LANES; lane++)
+        table_check(lane, 3, chunk);
     check_counters();
+  endtask
+
+  // a command for a lane beyond LANES must leave in_ready high in every cycle
+  task automatic watch_ready(input int lane, input bit read, input int chunk);
+    string kind;
+    kind = read ? "read" : "write";
+    watch_cycles = 0;
+    watch_bubbles = 0;
+    watch_offered = 0;
+    fork
+      if (read)
+        table_check(lane, 3, chunk);
+      else
+        write_reg(ADDR_TBL_CMD, command(lane, 3, chunk));
+      begin
+        @(request_raised);
+        ready_watch = 1'b1;
+      end
+    join
+    ready_watch = 1'b0;
+    if (watch_bubbles != 0)
+      fail($sformatf("table %s for lane %0d held in_ready low in %0d of %0d cycles",
+                     kind, lane, watch_bubbles, watch_cycles));
+    if (watch_cycles < 20 || watch_offered != watch_cycles)
+      fail($sformatf("bench: a beat offered in %0d of %0d cycles of a command for lane %0d",
+                     watch_offered, watch_cycles, lane));
   endtask
 
   // stalls against bubbles, single-cycle backpressure, and readback in a stall
