@@ -163,6 +163,17 @@ chain 7 on ``reg_clk``. No chain ends on a synchronizer's first stage. In shift
 mode ``scan_en`` opens every clock gate through its test enable, and
 ``scan_mode`` holds both synchronized resets inactive.
 
+The tester changes ``scan_en`` and ``scan_mode`` only while both clocks run at
+the 10 ns shift period. A change therefore has at least one shift period, eleven
+``core_clk`` periods (9,999 ps), before the next clock edge that samples it. The
+layout constraints give both enables a multicycle of 11 ``core_clk`` periods for
+setup, with hold at the launching edge, and bound their paths into ``reg_clk``
+registers by the same 11 periods, so that their trees are sized for slew and not
+for the functional clock. The scan testbench asserts the rule on every change
+of either enable. The sign-off modes take no multicycle: ``func`` holds both
+enables low, and ``shift`` holds ``scan_mode`` high and times ``scan_en`` as an
+input on both clocks, at the shift period, with half of it on the tester's side.
+
 Cells
 -----
 
@@ -267,10 +278,10 @@ Budgets
    * - E1 to E2, the broadcast
      - up to 300 um of wire
    * - E2 to macro
-     - macro setup of 50 ps at TT, budgeted at 75 ps, with the macro clock early by
-       about 50 ps
+     - macro setup of 50 ps at TT, 92 ps at SS with the derate below, with the
+       macro clock early by about 50 ps
    * - macro to E4
-     - 218 ps clock to output at TT, budgeted at 330 ps (1.5 times TT, an
+     - 218 ps clock to output at TT, 401 ps at SS with the derate below (an
        estimate, since the macro has a typical view only)
    * - E4 to E5, the union chain
      - up to 300 um of wire and 6 OR levels
@@ -283,5 +294,83 @@ Budgets
    * - static IR drop
      - 3% on each rail, with 6 mW drawn by each macro
 
-The macro's Liberty view is typical only. Its timing is derated by 10% at every
-corner, and every figure that rests on it is an estimate.
+Macro derates
+~~~~~~~~~~~~~
+
+The macro's Liberty view is typical only, so its delays and timing checks are
+scaled to each corner by the kit's own ratios. ``flow/macro_derates.py`` reads
+the clock-to-output and setup time of the scan register ``SDFHx1`` in the kit's
+SEQ libraries at TT, SS and FF, at 20 ps clock and data transition and 2.88 fF
+of load, in the SRAM, RVT and LVT flavours:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flavour
+     - figure
+     - TT
+     - SS
+     - FF
+     - SS/TT
+     - FF/TT
+   * - SRAM
+     - clock to output
+     - 85.3 ps
+     - 133.2 ps
+     - 58.7 ps
+     - 1.561
+     - 0.688
+   * - SRAM
+     - setup
+     - 21.5 ps
+     - 34.9 ps
+     - 13.6 ps
+     - 1.621
+     - 0.633
+   * - RVT
+     - clock to output
+     - 65.9 ps
+     - 97.6 ps
+     - 47.3 ps
+     - 1.481
+     - 0.717
+   * - RVT
+     - setup
+     - 16.2 ps
+     - 28.2 ps
+     - 13.3 ps
+     - 1.747
+     - 0.822
+   * - LVT
+     - clock to output
+     - 51.2 ps
+     - 72.6 ps
+     - 38.2 ps
+     - 1.417
+     - 0.745
+   * - LVT
+     - setup
+     - 13.7 ps
+     - 20.8 ps
+     - 10.1 ps
+     - 1.516
+     - 0.738
+
+The largest SS/TT ratio, 1.747, and the smallest FF/TT ratio, 0.633, are taken,
+and the 5% on-chip variation is folded in, which gives 1.84 and 0.60. At the
+slow corner the macro's late delays and both its setup and hold checks take
+1.84. At the fast corner its early delays take 0.60. The other side of each
+corner keeps the typical figure less or plus 10% (early 0.90 at the slow corner,
+late 1.10 at the fast one), which is safe because the real figure lies beyond
+it. The hold check at the fast corner keeps 1.10 as well, because the kit's hold
+times do not shrink from TT to FF (the SRAM flavour's rises from 4.3 to 6.2 ps).
+The typical corner takes 0.90 and 1.10.
+
+The sign-off timer loads one corner a session and the constraints read which one
+it is. The layout flow loads the slow and fast corners together, where a derate
+cannot be given per corner, and takes the slow corner's figures with the fast
+corner's hold check. Its fast-corner hold from the macro's read data is thus
+judged on 0.90 of the typical clock-to-output instead of 0.60, and the sign-off
+timing checks that path at each corner.
+
+Every figure that rests on the macro's timing is an estimate.
