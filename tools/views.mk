@@ -16,7 +16,8 @@ VIEWS_SPEFS := $(VIEWS_DIR)/bfe_slow.spef $(VIEWS_DIR)/bfe_fast.spef
 VIEWS_MODELS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/bfe_$(corner).lib)
 VIEWS_CONSTRAINTS := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/bfe_$(mode).sdc)
 
-VIEWS_ALL := $(VIEWS_DIR)/bfe.gds $(VIEWS_DIR)/bfe.lef $(VIEWS_DIR)/bfe.v $(VIEWS_SPEFS) $(VIEWS_MODELS) $(VIEWS_CONSTRAINTS) \
+VIEWS_NETLISTS := $(VIEWS_DIR)/bfe.v $(VIEWS_DIR)/bfe_physical.v
+VIEWS_ALL := $(VIEWS_DIR)/bfe.gds $(VIEWS_DIR)/bfe.lef $(VIEWS_NETLISTS) $(VIEWS_SPEFS) $(VIEWS_MODELS) $(VIEWS_CONSTRAINTS) \
   $(VIEWS_DIR)/bfe_pins.csv
 
 .PHONY: views
@@ -45,11 +46,13 @@ $(VIEWS_DIR)/bfe.lef: $(VIEWS_ODB) flow/write_views.tcl flow/views.tcl
 	VIEWS_ODB=$(VIEWS_ODB) VIEWS_LEF=$@ $(VIEWS_RUN) flow/write_views.tcl > $(VIEWS_LOGS)/lef.log 2>&1 \
 	  || { tail -5 $(VIEWS_LOGS)/lef.log; rm -f $@; exit 1; }
 
-# taps, fillers and decaps carry no logic and are left out
-$(VIEWS_DIR)/bfe.v: $(VIEWS_ODB) flow/write_netlist.tcl
+# logical netlist without taps, fillers and decaps, and the physical one with
+# them and the supplies, in one session on one database
+$(VIEWS_NETLISTS) &: $(VIEWS_ODB) flow/write_netlists.tcl flow/write_netlist.tcl flow/views.tcl
 	mkdir -p $(VIEWS_LOGS)
-	CHECK_ODB=$(VIEWS_ODB) CHECK_NETLIST=$@ $(VIEWS_RUN) flow/write_netlist.tcl > $(VIEWS_LOGS)/netlist.log 2>&1 \
-	  || { tail -5 $(VIEWS_LOGS)/netlist.log; rm -f $@; exit 1; }
+	CHECK_ODB=$(VIEWS_ODB) CHECK_NETLIST=$(VIEWS_DIR)/bfe.v VIEWS_PHYSICAL_NETLIST=$(VIEWS_DIR)/bfe_physical.v \
+	  $(VIEWS_RUN) flow/write_netlists.tcl > $(VIEWS_LOGS)/netlist.log 2>&1 \
+	  || { tail -5 $(VIEWS_LOGS)/netlist.log; rm -f $(VIEWS_NETLISTS); exit 1; }
 
 $(VIEWS_SPEFS) &: $(VIEWS_ODB) flow/write_spef.tcl
 	mkdir -p $(VIEWS_LOGS)
