@@ -181,3 +181,12 @@ RTL freeze.
        to ``cfg_ack``, and reads the addressed words back from every lane.
      - bench run ``rewrite``, which fails on an RTL copy that gives the command
        an ingress cycle
+   * - V-3
+     - minor
+     - The scan shift simulation held ``scan_en`` and ``scan_mode`` high from the
+       start, so nothing checked the rule behind the multicycle of 11
+       ``core_clk`` periods that the layout constraints give both enables.
+     - The simulation changes both enables around the shift and fails on a
+       change whose rising edges before and after are less than 9,999 ps apart.
+     - ``make scan-check`` on the placed netlist, which fails with
+       ``+enable_at_speed``

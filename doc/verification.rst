@@ -428,9 +428,12 @@ the routed netlist of run ``route-held-sync``, with the same chain lengths.
      - equivalent, with the 10 macros compared at their pins
    * - scan shift
      - a pattern shifted through every chain at 10 ns leaves ``scan_out`` after
-       exactly the chain's length, with the chain's inversions
+       exactly the chain's length, with the chain's inversions, and every change
+       of ``scan_en`` and ``scan_mode`` lies between rising clock edges at least
+       9,999 ps apart
      - all 8 chains pass (7 of 2,281 to 2,285 registers on ``core_clk``, one of
-       331 on ``reg_clk``)
+       331 on ``reg_clk``), and the 3 enable changes each lie between rising
+       edges 10 ns apart
    * - four-state reset
      - no control output is unknown after both resets, released in the power-up
        order of the interface
@@ -438,7 +441,22 @@ the routed netlist of run ``route-held-sync``, with the same chain lengths.
 
 Each was seen to fail once on a planted fault: a gate of the placed netlist
 changed from AND to OR (not equivalent), two scan inputs swapped (chain length
-and bits wrong), and ``cfg_ack`` without its reset (unknown after reset). With
+and bits wrong), and ``cfg_ack`` without its reset (unknown after reset).
+
+The scan shift simulation starts with both test enables low, raises
+``scan_mode`` and then ``scan_en`` at falling edges before the chains are
+loaded, and lowers ``scan_en`` once after the unload. The layout constraints
+give both enables a multicycle of 11 ``core_clk`` periods, so the simulation
+fails when the rising edges before and after a change are less than 9,999 ps
+apart, when a change falls on a rising edge, and when it has not checked
+exactly three changes. This check was added after the results above and
+passes with ``make scan-check`` on the placed netlist of the current build,
+and in the same simulation on the routed netlist. With the plusarg
+``+enable_at_speed``, which the normal run does not give, the rising edge after
+the fall of ``scan_en`` comes one core period later, as in an at-speed capture.
+The placed netlist then fails with the change between rising edges 5,909 ps
+apart. The check holds the simulation's own stimulus to the rule. It does not
+show that the chip's test controller keeps to it. With
 the core reset released before the register reset had acted, the four-state run
 on the synthesized netlist found ``in_ready`` unknown for 26 cycles, because the
 core read an unknown request from the register side. The interface now states

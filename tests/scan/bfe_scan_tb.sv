@@ -5,7 +5,14 @@ module bfe_scan_tb;
   localparam int CHAINS = 8;
   localparam int REPORTED = 10;
 
+  // layout gives scan_en and scan_mode eleven core periods of 909 ps, so the
+  // rising edges around a change of either must be at least that far apart
+  localparam longint ENABLE_WINDOW_PS = 9999;
+  localparam real CORE_PERIOD_NS = 0.909;
+
   logic              clk = 1'b0;
+  logic              scan_en = 1'b0;
+  logic              scan_mode = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
   wire  [CHAINS-1:0] scan_out;
 
@@ -20,8 +27,54 @@ module bfe_scan_tb;
   int                shifts;
   int                failed;
 
+  real               low_ns = 5.0;
+  longint            edge_ps = -1;
+  longint            change_ps = -1;
+  longint            change_edge_ps;
+  bit                change_open = 1'b0;
+  int                enable_changes = 0;
+  int                enable_checked = 0;
+  int                enable_errors = 0;
+
   // both clocks at the shift period
-  always #5 clk = ~clk;
+  initial
+    forever begin
+      #(low_ns) clk = 1'b1;
+      #5 clk = 1'b0;
+    end
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  // test enables change only inside a window of the shift period
+  always @(posedge clk) begin
+    if (change_ps == now_ps()) begin
+      $display("scan: a test enable changed at a rising clock edge, %0d ps", now_ps());
+      enable_errors++;
+    end
+    if (change_open) begin
+      enable_checked++;
+      if (now_ps() - change_edge_ps < ENABLE_WINDOW_PS) begin
+        $display("scan: a test enable changed at %0d ps between rising edges %0d ps apart", change_ps,
+          now_ps() - change_edge_ps);
+        enable_errors++;
+      end
+      change_open = 1'b0;
+    end
+    edge_ps = now_ps();
+  end
+
+  always @(scan_en or scan_mode) begin
+    enable_changes++;
+    change_ps = now_ps();
+    if (edge_ps < 0 || edge_ps == change_ps) begin
+      $display("scan: a test enable changed at %0d ps, not after a rising clock edge", change_ps);
+      enable_errors++;
+    end
+    change_edge_ps = edge_ps;
+    change_open = 1'b1;
+  end
 
   bfe dut (
     .core_clk   (clk),
@@ -50,8 +103,8 @@ module bfe_scan_tb;
     .cfg_wdata  (32'd0),
     .cfg_ack    (),
     .cfg_rdata  (),
-    .scan_en    (1'b1),
-    .scan_mode  (1'b1),
+    .scan_en    (scan_en),
+    .scan_mode  (scan_mode),
     .scan_in    (scan_in),
     .scan_out   (scan_out)
   );
@@ -92,6 +145,13 @@ module bfe_scan_tb;
     shifts = 2 * longest + 64;
     sent = new[shifts];
 
+    // test mode, then shift, each at a falling edge
+    repeat (4) @(negedge clk);
+    scan_mode = 1'b1;
+    repeat (2) @(negedge clk);
+    scan_en = 1'b1;
+    repeat (2) @(negedge clk);
+
     // drive at the falling edge, and read the output there after k shifts
     for (int c = 0; c < CHAINS; c++)
       sent[0][c] = next_bit(c);
@@ -115,6 +175,16 @@ module bfe_scan_tb;
       scan_in = sent[k];
     end
 
+    // +enable_at_speed pulls the next rising edge to one core period after the
+    // fall of scan_en, as an at-speed capture would, and must fail
+    @(posedge clk);
+    if ($test$plusargs("enable_at_speed"))
+      low_ns = CORE_PERIOD_NS;
+    @(negedge clk);
+    scan_en = 1'b0;
+    low_ns = 5.0;
+    repeat (2) @(posedge clk);
+
     failed = 0;
     for (int c = 0; c < CHAINS; c++) begin
       $display("scan: chain %0d, %0d registers, %s, %0d bits compared, %0d wrong", c, length[c],
@@ -122,8 +192,16 @@ module bfe_scan_tb;
       if (errors[c] > 0)
         failed++;
     end
+    $display("scan: %0d changes of the test enables, %0d checked, %0d too close to a clock edge",
+      enable_changes, enable_checked, enable_errors);
+    if (enable_changes != 3 || enable_checked != 3) begin
+      $display("scan: 3 changes of the test enables expected, each checked at the next rising edge");
+      enable_errors++;
+    end
     if (failed > 0)
       $error("SCAN FAIL: %0d of %0d chains", failed, CHAINS);
+    else if (enable_errors > 0)
+      $error("SCAN FAIL: test enables changed outside the shift period");
     else
       $display("SCAN PASS");
     $finish;
