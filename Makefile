@@ -66,3 +66,4 @@ signoff-checks: $(FINAL_DEF)
 	$(MAKE) --no-print-directory layout-equiv NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory scan-check NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory check-views

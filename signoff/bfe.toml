@@ -171,3 +171,12 @@ built = "build/views/bfe_*.lib"
 [[rebuilt]]
 committed = "views/bfe_pins.csv"
 built = "build/views/bfe_pins.csv"
+
+# the views are taken as built, since the database that they come from is not
+# in the copy
+[[fault]]
+name = "pin_table_bits_swapped"
+build = "python3 tests/faults/pin_swap.py build/views/bfe_pins.csv build/views/bfe_pins.csv"
+command = "make check-views -o build/views/bfe.lef -o build/views/bfe_ss.lib -o build/views/bfe_tt.lib -o build/views/bfe_ff.lib -o build/views/bfe.v -o build/views/bfe_physical.v -o build/views/bfe_pins.csv"
+says = "in_data[0] is at"
+needs = ["build/views/bfe.lef", "build/views/bfe_ss.lib", "build/views/bfe_tt.lib", "build/views/bfe_ff.lib", "build/views/bfe.v", "build/views/bfe_physical.v", "build/views/bfe_pins.csv"]
