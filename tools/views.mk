@@ -86,3 +86,10 @@ $(VIEWS_DIR)/bfe_%.lib: $(VIEWS_DIR)/models/bfe_func_without_drivers.sdc $(VIEWS
 $(VIEWS_DIR)/bfe_pins.csv: $(VIEWS_DEF) $(LAYOUT_PIN_ORDER) flow/pin_table.py flow/pin_order.py
 	mkdir -p $(@D)
 	$(PYTHON) flow/pin_table.py --def $(VIEWS_DEF) --pin-order $(LAYOUT_PIN_ORDER) --out $@
+
+# ports, directions and pin positions of the views against each other
+.PHONY: check-views
+check-views: $(VIEWS_DIR)/bfe.lef $(VIEWS_MODELS) $(VIEWS_NETLISTS) $(VIEWS_DIR)/bfe_pins.csv flow/check_views.py
+	$(PYTHON) flow/check_views.py --pins $(VIEWS_DIR)/bfe_pins.csv --lef $(VIEWS_DIR)/bfe.lef --liberty $(VIEWS_MODELS) \
+	  --netlist $(VIEWS_DIR)/bfe.v --physical-netlist $(VIEWS_DIR)/bfe_physical.v \
+	  --clock core_clk --clock reg_clk --held scan_en --held scan_mode
