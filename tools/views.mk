@@ -93,3 +93,31 @@ check-views: $(VIEWS_DIR)/bfe.lef $(VIEWS_MODELS) $(VIEWS_NETLISTS) $(VIEWS_DIR)
 	$(PYTHON) flow/check_views.py --pins $(VIEWS_DIR)/bfe_pins.csv --lef $(VIEWS_DIR)/bfe.lef --liberty $(VIEWS_MODELS) \
 	  --netlist $(VIEWS_DIR)/bfe.v --physical-netlist $(VIEWS_DIR)/bfe_physical.v \
 	  --clock core_clk --clock reg_clk --held scan_en --held scan_mode
+
+# the timing models against the routed block's own timing, in one session for
+# each corner and side, with the block's constraints without drivers
+VIEWS_COMPARISON := $(VIEWS_DIR)/timing_model
+VIEWS_TECH_LEF = $(shell $(ORFS) print-TECH_LEF | sed -n 's/^[A-Z_]*: //p')
+
+$(VIEWS_COMPARISON)/block_%.txt: $(VIEWS_DIR)/models/bfe_func_without_drivers.sdc $(VIEWS_ODB) $(VIEWS_WIRES) \
+  flow/compare_timing_model.tcl flow/views.tcl
+	mkdir -p $(@D) $(VIEWS_LOGS)
+	COMPARE_SIDE=block VIEWS_ODB=$(VIEWS_ODB) VIEWS_CORNER=$* VIEWS_MODEL_SDC=$< COMPARE_FIGURES=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	VIEWS_LIBS="$(call VIEWS_LIBRARIES,$(VIEWS_LIBRARY_SET_$*))" \
+	VIEWS_SPEF="$(filter $(VIEWS_SPEF_$*),$(VIEWS_WIRES))" \
+	  $(VIEWS_RUN) flow/compare_timing_model.tcl > $(VIEWS_LOGS)/compare_block_$*.log 2>&1 \
+	  || { tail -5 $(VIEWS_LOGS)/compare_block_$*.log; rm -f $@; exit 1; }
+
+$(VIEWS_COMPARISON)/model_%.txt: $(VIEWS_COMPARISON)/block_%.txt $(VIEWS_DIR)/bfe_%.lib $(VIEWS_DIR)/bfe.lef \
+  $(VIEWS_DIR)/models/bfe_func_without_drivers.sdc flow/compare_timing_model.tcl flow/views.tcl
+	COMPARE_SIDE=model VIEWS_CORNER=$* VIEWS_MODEL_SDC=$(VIEWS_DIR)/models/bfe_func_without_drivers.sdc \
+	COMPARE_MODEL=$(VIEWS_DIR)/bfe_$*.lib COMPARE_LEF=$(VIEWS_DIR)/bfe.lef COMPARE_TECH_LEF=$(VIEWS_TECH_LEF) \
+	COMPARE_FIGURES=$< COMPARE_TABLE=$@ \
+	  $(VIEWS_RUN) flow/compare_timing_model.tcl > $(VIEWS_LOGS)/compare_model_$*.log 2>&1 \
+	  || { tail -5 $(VIEWS_LOGS)/compare_model_$*.log; rm -f $@; exit 1; }
+
+.PHONY: compare-timing-model
+VIEWS_TABLES := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_COMPARISON)/model_$(corner).txt)
+compare-timing-model: $(VIEWS_TABLES) $(VIEWS_TABLES:$(VIEWS_COMPARISON)/model_%=$(VIEWS_COMPARISON)/block_%)
+	cat $(VIEWS_TABLES)
+	! grep -qw FAIL $(VIEWS_TABLES)
