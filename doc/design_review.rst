@@ -170,6 +170,15 @@ RTL freeze.
      - failing case
      - fix
      - covered by
+   * - V-1
+     - minor
+     - A pair's E2 data bank that loads in bubbles (``e1_valid || e1_write``
+       stuck at 1 in its clock-gate enable) survives the sign-off mutant check,
+       because only idle macro pins and power change.
+     - The rule is stated in the microarchitecture document. An assertion on the
+       bank through the design's hierarchy fails the sign-off design check and
+       cannot be built on the mutated netlist, so it was not kept.
+     - none, a listed miss of the verification document
    * - V-2
      - minor
      - A table command for a lane beyond ``LANES`` that takes an ingress cycle

@@ -325,6 +325,12 @@ The state machines with their handshake flops, the settling count, the
 synchronizers, the ready flop and ``advance`` run on the free clock of their
 domain.
 
+With ``scan_en`` low, the E2 data bank of a pair (address, chunk and first bit)
+loads only in reset or when a beat, a table write or a table read moves from E1
+to E2 with ``advance`` high, and keeps its value in every other cycle. A load in
+any other cycle would reach only macro pins with ``ce_in`` low, so it would
+change power alone.
+
 Resets
 ------
 

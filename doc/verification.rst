@@ -339,10 +339,11 @@ register access and reset edge.
 Results
 ~~~~~~~
 
-The twelve runs were made at 10 lanes on the RTL, in Verilator by the sign-off
-command's bench check with ``+period_ns=0.909`` (31 seconds for all twelve, the
-build aside), and in the four-state simulator. All twelve end with
-``BENCH PASS`` in both. The core cycles below are those of the Verilator runs.
+The twelve runs were made at 10 lanes on the RTL of commit e83f85c, in
+Verilator by the sign-off command's bench check with ``+period_ns=0.909`` (about
+10 seconds of simulation for all twelve, the build aside), and in the
+four-state simulator. All twelve end with ``BENCH PASS`` in both. The core
+cycles below are those of the Verilator runs.
 
 .. list-table::
    :header-rows: 1
@@ -358,7 +359,7 @@ build aside), and in the four-state simulator. All twelve end with
    * - ``+test=regs``
      - 52,962
    * - ``+test=rewrite``
-     - 97,436
+     - 131,271
    * - ``+test=stall``
      - 41,867
    * - ``+test=core_reset``
@@ -375,7 +376,8 @@ build aside), and in the four-state simulator. All twelve end with
      - 72,315
 
 The runs ``resets``, ``random``, ``core_reset``, ``reg_reset``, ``stall`` and
-``rewrite`` were also made with seeds 2 to 25 in Verilator, and all passed.
+``rewrite`` were also made with seeds 2 to 25 in Verilator, and all passed,
+``rewrite`` again on commit e83f85c.
 
 The workload run gives ``chunk_rate_pct`` 100, and every run gives
 ``copy_latency_cycles`` 6.
@@ -403,11 +405,36 @@ and in one cycle of each later command.
 Mutants and coverage
 --------------------
 
-The sign-off command's coverage and mutant checks pass at 10 lanes. One mutant of
-its draw survives: the enable of a pair's E2 data clock gate stuck at 1. It makes
-the E2 data bank load in bubbles too, whose address and data reach the macro
-only with ``ce_in`` low and are never used, so it changes power alone and no
-functional test can show it.
+In the sign-off command's run of its lock, design, bench and mutant checks on
+commit e83f85c, all passed at 10 lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - mutants, all modules
+     - 29 of 30 caught (at least 85% needed), after 9 were set aside and
+       redrawn by the sign-off command's rule for idle macro pins, unused
+       reads, word order and scan mode
+   * - mutants, control logic
+     - 20 of 20 caught (at least 70% needed)
+
+The survivor is ``e1_valid || e1_write`` stuck at 1 in the enable of the E2
+data clock gate of pair 3. The E2 data bank then loads in every cycle with
+``advance`` high, bubbles included, against the rule for that bank in the
+microarchitecture document (Clock gates). Its address and data reach the macro
+only with ``ce_in`` low, so no port shows the change.
+
+The rule has no check, and this is a listed miss. An assertion that every
+pair's E2 data bank keeps its value in a cycle with no slot entering E2 needs
+the bank's hierarchical names. With it, the sign-off command's design check
+fails (``bench/inside: 8 places where the bench reaches inside the design``),
+and its mutant check cannot build the testbench on the mutated netlist, where
+the pairs are flattened (``Can't find definition of 'g_pair'``). The sign-off
+command's gate-level runs, which were not made for this, take the same
+testbench on netlists without that hierarchy. The assertion was therefore not
+kept.
 
 Checks of the netlists
 ----------------------
@@ -477,3 +504,5 @@ Not covered
 - A core reset that ends before the register reset has acted at power-up, which
   the interface rules out. The testbench holds the core reset until the register
   reset has acted.
+- The rule that a pair's E2 data bank keeps its value in a cycle with no slot
+  entering E2 (see Mutants and coverage).
