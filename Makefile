@@ -26,7 +26,7 @@ cases:
 
 # testbench and mutants on the RTL, by the sign-off command
 bench:
-	signoff run signoff/bfe.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/ci-bench
+	signoff run signoff/bfe.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/ci-bench
 
 # constraints and taps of the placed layout
 early: $(LAYOUT_RESULTS)/3_6_place_repair_timing.def

@@ -199,3 +199,10 @@ RTL freeze.
        change whose rising edges before and after are less than 9,999 ps apart.
      - ``make scan-check`` on the placed netlist, which fails with
        ``+enable_at_speed``
+   * - V-4
+     - minor
+     - CI ran the sign-off bench and mutant checks without the coverage check, so
+       a testbench change that left RTL unreached still passed CI.
+     - ``make bench`` runs the coverage check as well. Coverage stands at 100% of
+       lines and branches, so no stimulus or exclusion was added.
+     - ``make bench`` in CI

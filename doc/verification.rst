@@ -405,14 +405,19 @@ and in one cycle of each later command.
 Mutants and coverage
 --------------------
 
-In the sign-off command's run of its lock, design, bench and mutant checks on
-commit e83f85c, all passed at 10 lanes.
+CI runs the sign-off command's lock, design, bench, mutants and coverage checks
+on the RTL. In the sign-off run of those five checks on commit e83f85c, all
+passed at 10 lanes.
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - result
+   * - coverage, lines
+     - 281 of 281 (100%, at least 90% needed)
+   * - coverage, branches
+     - 102 of 102 (100%, at least 90% needed)
    * - mutants, all modules
      - 29 of 30 caught (at least 85% needed), after 9 were set aside and
        redrawn by the sign-off command's rule for idle macro pins, unused
