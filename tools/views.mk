@@ -60,24 +60,41 @@ $(VIEWS_SPEFS) &: $(VIEWS_ODB) flow/write_spef.tcl
 	VIEWS_FAST_SPEF=$(VIEWS_DIR)/bfe_fast.spef $(VIEWS_RUN) flow/write_spef.tcl > $(VIEWS_LOGS)/spef.log 2>&1 \
 	  || { tail -5 $(VIEWS_LOGS)/spef.log; rm -f $(VIEWS_SPEFS); exit 1; }
 
+VIEWS_SDC_RUN = VIEWS_ODB=$(VIEWS_ODB) VIEWS_CLOCK_TREE=$(VIEWS_CLOCK_TREE) PLATFORM_DIR=$(PLATFORM_DIR) \
+  VIEWS_SLOW_LIBS="$(call VIEWS_LIBRARIES,WC)" VIEWS_FAST_LIBS="$(call VIEWS_LIBRARIES,BC)" \
+  VIEWS_SLOW_SPEF="$(filter %_slow.spef,$(VIEWS_WIRES))" VIEWS_FAST_SPEF="$(filter %_fast.spef,$(VIEWS_WIRES))" \
+  $(VIEWS_RUN) flow/write_sdc.tcl
+
+# mode views serve the chip at any corner, so they keep no role and the mixed macro derates
 $(VIEWS_DIR)/bfe_%.sdc: constraints/%.sdc $(wildcard constraints/*.sdc) $(VIEWS_ODB) $(VIEWS_WIRES) flow/write_sdc.tcl \
   flow/views.tcl
 	mkdir -p $(VIEWS_LOGS)
-	VIEWS_ODB=$(VIEWS_ODB) VIEWS_MODE_SDC=$< VIEWS_SDC=$@ VIEWS_CLOCK_TREE=$(VIEWS_CLOCK_TREE) PLATFORM_DIR=$(PLATFORM_DIR) \
-	VIEWS_SLOW_LIBS="$(call VIEWS_LIBRARIES,WC)" VIEWS_FAST_LIBS="$(call VIEWS_LIBRARIES,BC)" \
-	VIEWS_SLOW_SPEF="$(filter %_slow.spef,$(VIEWS_WIRES))" VIEWS_FAST_SPEF="$(filter %_fast.spef,$(VIEWS_WIRES))" \
-	  $(VIEWS_RUN) flow/write_sdc.tcl > $(VIEWS_LOGS)/sdc_$*.log 2>&1 \
+	env -u SIGNOFF_ROLE VIEWS_MODE_SDC=$< VIEWS_SDC=$@ $(VIEWS_SDC_RUN) > $(VIEWS_LOGS)/sdc_$*.log 2>&1 \
 	  || { tail -5 $(VIEWS_LOGS)/sdc_$*.log; rm -f $@; exit 1; }
 
-# the functional constraints less their driving cells, for the timing models
-$(VIEWS_DIR)/models/bfe_func_without_drivers.sdc: $(VIEWS_DIR)/bfe_func.sdc
-	mkdir -p $(@D)
+# macro derates of each corner, by the sign-off timer's role
+VIEWS_ROLE_ss := slow
+VIEWS_ROLE_tt := typical
+VIEWS_ROLE_ff := fast
+
+# The models and their comparison read flattened constraints, where the role no
+# longer reaches, so each corner gets functional constraints of its own role.
+VIEWS_MODEL_CONSTRAINTS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/models/$(corner)/bfe_func.sdc)
+$(VIEWS_MODEL_CONSTRAINTS): $(VIEWS_DIR)/models/%/bfe_func.sdc: constraints/func.sdc $(wildcard constraints/*.sdc) \
+  $(VIEWS_ODB) $(VIEWS_WIRES) flow/write_sdc.tcl flow/views.tcl
+	mkdir -p $(@D) $(VIEWS_LOGS)
+	SIGNOFF_ROLE=$(VIEWS_ROLE_$*) VIEWS_MODE_SDC=$< VIEWS_SDC=$@ $(VIEWS_SDC_RUN) > $(VIEWS_LOGS)/sdc_func_$*.log 2>&1 \
+	  || { tail -5 $(VIEWS_LOGS)/sdc_func_$*.log; rm -f $@; exit 1; }
+
+# the same less their driving cells, for the timing models
+$(VIEWS_MODEL_CONSTRAINTS:%.sdc=%_without_drivers.sdc): %_without_drivers.sdc: %.sdc
 	grep -v '^set_driving_cell' $< > $@
 	! grep -q 'set_driving_cell' $@
 
-$(VIEWS_DIR)/bfe_%.lib: $(VIEWS_DIR)/models/bfe_func_without_drivers.sdc $(VIEWS_ODB) $(VIEWS_WIRES) flow/write_timing_model.tcl flow/views.tcl
+$(VIEWS_DIR)/bfe_%.lib: $(VIEWS_DIR)/models/%/bfe_func_without_drivers.sdc $(VIEWS_ODB) $(VIEWS_WIRES) \
+  flow/write_timing_model.tcl flow/views.tcl
 	mkdir -p $(VIEWS_LOGS)
-	VIEWS_ODB=$(VIEWS_ODB) VIEWS_CORNER=$* VIEWS_MODEL_SDC=$< VIEWS_LIB=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	SIGNOFF_ROLE=$(VIEWS_ROLE_$*) VIEWS_ODB=$(VIEWS_ODB) VIEWS_CORNER=$* VIEWS_MODEL_SDC=$< VIEWS_LIB=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 	VIEWS_LIBS="$(call VIEWS_LIBRARIES,$(VIEWS_LIBRARY_SET_$*))" \
 	VIEWS_SPEF="$(filter $(VIEWS_SPEF_$*),$(VIEWS_WIRES))" \
 	  $(VIEWS_RUN) flow/write_timing_model.tcl > $(VIEWS_LOGS)/model_$*.log 2>&1 \
@@ -95,22 +112,22 @@ check-views: $(VIEWS_DIR)/bfe.lef $(VIEWS_MODELS) $(VIEWS_NETLISTS) $(VIEWS_DIR)
 	  --clock core_clk --clock reg_clk --held scan_en --held scan_mode
 
 # the timing models against the routed block's own timing, in one session for
-# each corner and side, with the block's constraints without drivers
+# each corner and side, with the corner's constraints without drivers
 VIEWS_COMPARISON := $(VIEWS_DIR)/timing_model
 VIEWS_TECH_LEF = $(shell $(ORFS) print-TECH_LEF | sed -n 's/^[A-Z_]*: //p')
 
-$(VIEWS_COMPARISON)/block_%.txt: $(VIEWS_DIR)/models/bfe_func_without_drivers.sdc $(VIEWS_ODB) $(VIEWS_WIRES) \
+$(VIEWS_COMPARISON)/block_%.txt: $(VIEWS_DIR)/models/%/bfe_func_without_drivers.sdc $(VIEWS_ODB) $(VIEWS_WIRES) \
   flow/compare_timing_model.tcl flow/views.tcl
 	mkdir -p $(@D) $(VIEWS_LOGS)
-	COMPARE_SIDE=block VIEWS_ODB=$(VIEWS_ODB) VIEWS_CORNER=$* VIEWS_MODEL_SDC=$< COMPARE_FIGURES=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	SIGNOFF_ROLE=$(VIEWS_ROLE_$*) COMPARE_SIDE=block VIEWS_ODB=$(VIEWS_ODB) VIEWS_CORNER=$* VIEWS_MODEL_SDC=$< COMPARE_FIGURES=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 	VIEWS_LIBS="$(call VIEWS_LIBRARIES,$(VIEWS_LIBRARY_SET_$*))" \
 	VIEWS_SPEF="$(filter $(VIEWS_SPEF_$*),$(VIEWS_WIRES))" \
 	  $(VIEWS_RUN) flow/compare_timing_model.tcl > $(VIEWS_LOGS)/compare_block_$*.log 2>&1 \
 	  || { tail -5 $(VIEWS_LOGS)/compare_block_$*.log; rm -f $@; exit 1; }
 
 $(VIEWS_COMPARISON)/model_%.txt: $(VIEWS_COMPARISON)/block_%.txt $(VIEWS_DIR)/bfe_%.lib $(VIEWS_DIR)/bfe.lef \
-  $(VIEWS_DIR)/models/bfe_func_without_drivers.sdc flow/compare_timing_model.tcl flow/views.tcl
-	COMPARE_SIDE=model VIEWS_CORNER=$* VIEWS_MODEL_SDC=$(VIEWS_DIR)/models/bfe_func_without_drivers.sdc \
+  $(VIEWS_DIR)/models/%/bfe_func_without_drivers.sdc flow/compare_timing_model.tcl flow/views.tcl
+	SIGNOFF_ROLE=$(VIEWS_ROLE_$*) COMPARE_SIDE=model VIEWS_CORNER=$* VIEWS_MODEL_SDC=$(VIEWS_DIR)/models/$*/bfe_func_without_drivers.sdc \
 	COMPARE_MODEL=$(VIEWS_DIR)/bfe_$*.lib COMPARE_LEF=$(VIEWS_DIR)/bfe.lef COMPARE_TECH_LEF=$(VIEWS_TECH_LEF) \
 	COMPARE_FIGURES=$< COMPARE_TABLE=$@ \
 	  $(VIEWS_RUN) flow/compare_timing_model.tcl > $(VIEWS_LOGS)/compare_model_$*.log 2>&1 \
