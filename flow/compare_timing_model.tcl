@@ -9,9 +9,10 @@ set probes {
   reg_clk {cfg_req cfg_addr[2] cfg_addr[15] cfg_ack cfg_rdata[0] cfg_rdata[31]}
 }
 
-# Both sides are timed by the same timer on the same wires and constraints, so
-# only the interpolation of the model's tables parts them, by well under 1 ps.
-# A gap beyond 2 ps, a fifth of the block's hold slack at FF, is the model's.
+# Both sides are timed by the same timer on the same wires, constraints and
+# derates, so only the interpolation of the model's tables parts them, by well
+# under 1 ps. A gap beyond 2 ps, a fifth of the block's hold slack at FF, is the
+# model's.
 set tolerance 2.0
 
 proc read_text { path } {
@@ -131,14 +132,19 @@ foreach pin [concat {*}[dict values $probes]] {
     eval $line
   }
 }
-set model_figures [figures $probes]
+set raw_figures [figures $probes]
 
-# The chip's own derates, as the block's constraints set them, show whether a
-# gap is a derate that the model leaves out.
+# The model's delay arcs carry no on-chip variation, and the chip derates them
+# as it derates every cell, so the model is judged under the block's derates.
+set derates {}
 foreach line [sdc_lines {^set_timing_derate -(early|late) [0-9.]+$}] {
+  dict set derates [string trimleft [lindex $line 1] -] [lindex $line 2]
   eval $line
 }
-set derated_figures [figures $probes]
+if { [lsort [dict keys $derates]] ne {early late} } {
+  error "no early and late derate in $::env(VIEWS_MODEL_SDC)"
+}
+set model_figures [figures $probes]
 
 # table of this corner against the block's figures
 set block_figures {}
@@ -156,18 +162,25 @@ dict for {key figure} $model_figures {
   if { $status eq "FAIL" } {
     incr over
   }
-  lappend rows [format "%-15s %-6s %9.3f %9.3f %+9.3f %9.3f %+9.3f  %s" $pin $arc $figure $block $difference \
-    [dict get $derated_figures $key] [expr { [dict get $derated_figures $key] - $block }] $status]
+  set raw [dict get $raw_figures $key]
+  lappend rows [format "%-15s %-6s %9.3f %9.3f %+9.3f  %-4s %9.3f %+9.3f" $pin $arc $figure $block $difference \
+    $status $raw [expr { $raw - $block }]]
 }
 
+# The timer leaves the derates off the model's clock tree path, so its insertion
+# is scaled by hand here and left out of the judgement.
+set early_derate [dict get $derates early]
+set late_derate [dict get $derates late]
 set handle [open $::env(COMPARE_TABLE) w]
 puts $handle "[file tail $model] against the routed block at [string toupper $corner], in ps, tolerance $tolerance ps"
-puts $handle [format "%-15s %-6s %9s %9s %9s %9s %9s" pin arc model block diff derated diff]
+puts $handle "model derated early $early_derate and late $late_derate as the chip derates the block, raw model for information"
+puts $handle [format "%-15s %-6s %9s %9s %9s  %-4s %9s %9s" pin arc model block diff "" raw diff]
 puts $handle [join $rows "\n"]
 foreach clock [dict keys $probes] {
   lassign [insertion $clock -include_internal_latency] early late
-  puts $handle [format "%-15s insertion, early %.3f and late %.3f in the model, %.3f and %.3f in the block" $clock \
-    $early $late [dict get $block_figures "$clock insertion_early"] [dict get $block_figures "$clock insertion_late"]]
+  puts $handle [format "%-15s insertion, early %.3f and late %.3f in the model (%.3f and %.3f derated), %.3f and %.3f in the block" \
+    $clock $early $late [expr { $early * $early_derate }] [expr { $late * $late_derate }] \
+    [dict get $block_figures "$clock insertion_early"] [dict get $block_figures "$clock insertion_late"]]
 }
 puts $handle "[string toupper $corner]: [llength $rows] arcs, [expr { [llength $rows] - $over }] within $tolerance ps, $over beyond"
 close $handle
