@@ -70,6 +70,9 @@ export HOLD_SLACK_MARGIN = 10
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# The macros block M1 to M4, so the clock's trunks run on M5 to M7, straight
+# over the macro row, where the tree's own estimate takes them.
+export MIN_CLK_ROUTING_LAYER = M5
 
 # routing ECO
 # Hold left after routing is repaired on extracted wires with a small

@@ -86,8 +86,13 @@ set ::clock_tree_built 1
 source $::env(BFE_SDC)
 estimate_parasitics -placement
 
+write_db $::env(RESULTS_DIR)/4_cts_tree.odb
+report_gate_arrivals $::env(REPORTS_DIR)/4_cts_gate_arrivals.rpt
+report_hold_classes $::env(REPORTS_DIR)/4_cts_hold_classes.rpt $::env(HOLD_SLACK_MARGIN)
+
 repair_timing_helper -setup
-repair_timing_helper -hold
+repair_timing_helper -hold {*}[hold_repair_options]
+report_hold_buffers $::env(REPORTS_DIR)/4_cts_hold_buffers.rpt
 
 detailed_placement
 check_placement -verbose

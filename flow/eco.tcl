@@ -38,8 +38,8 @@ global_route -start_incremental
 if { $setup_misses > 0 } {
   repair_timing -setup -setup_margin 0 -hold_margin $::env(BFE_ECO_HOLD_MARGIN) -repair_tns 100
 }
-if { $hold_worst < 0 } {
-  repair_timing -hold -setup_margin 0 -hold_margin $::env(BFE_ECO_HOLD_MARGIN)
+if { $hold_worst < $::env(BFE_ECO_HOLD_MARGIN) } {
+  repair_timing -hold -setup_margin 0 -hold_margin $::env(BFE_ECO_HOLD_MARGIN) {*}[hold_repair_options]
 }
 detailed_placement
 foreach inst $locked {

@@ -32,7 +32,16 @@ global_route -end_incremental {*}$route_args
 estimate_parasitics -global_routing
 
 repair_timing_helper -setup
-repair_timing_helper -hold
+
+# The global routes overstate the clock tree's wires: the latency at the far
+# end of the strip reads 80 to 116 ps more on them than on the extracted layout,
+# while the placement estimate comes within 4 ps of it. Hold, which the tree's
+# skew decides, is therefore judged and repaired on the placement estimate.
+estimate_parasitics -placement
+report_gate_arrivals $::env(REPORTS_DIR)/5_1_grt_gate_arrivals.rpt
+report_hold_classes $::env(REPORTS_DIR)/5_1_grt_hold_classes.rpt $::env(HOLD_SLACK_MARGIN)
+repair_timing_helper -hold {*}[hold_repair_options]
+report_hold_buffers $::env(REPORTS_DIR)/5_1_grt_hold_buffers.rpt
 global_route -start_incremental
 detailed_placement
 close_odd_gaps

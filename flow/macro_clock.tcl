@@ -13,15 +13,6 @@ proc pin_point { pin } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
-proc cell_pin { cell port } {
-  foreach pin [get_pins -of_objects $cell] {
-    if { [get_property $pin lib_pin_name] eq $port } {
-      return $pin
-    }
-  }
-  utl::error FLW 944 "[get_full_name $cell] has no pin $port"
-}
-
 # tree nets above the clock gate of a register, with their drivers
 proc ungated_nets_above { clock_pin } {
   set found {}

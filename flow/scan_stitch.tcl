@@ -146,6 +146,73 @@ proc chain_order { flops dbu } {
   return $order
 }
 
+# nearest clock gate above a register, through buffers, or none
+proc clock_gate { net } {
+  set driver [net_driver $net]
+  while { $driver ne "NULL" && ![is_port $driver] && [is_buffer $driver] } {
+    set driver [net_driver [pin_net $driver A]]
+  }
+  if { $driver eq "NULL" || [is_port $driver] || ![string match ICG* [[$driver getMaster] getName]] } {
+    return ""
+  }
+  return [$driver getName]
+}
+
+# registers of one clock gate in a run, in each half of the chain
+# A hop between gates missed hold by up to 50 ps, since gated branches differ by
+# tens of ps and the derate is taken back only above the gates. The runs that
+# hold the chain's ends stay there; between them the nearest run comes next,
+# either way round, as the egress gates span the whole width.
+proc gate_order { order } {
+  set count [llength $order]
+  set runs [dict create]
+  set position 0
+  foreach inst $order {
+    set half [expr { $position >= $count / 2 }]
+    set gate [clock_gate [pin_net $inst CLK]]
+    if { $gate eq "" } {
+      set key [list $half free [$inst getName]]
+    } else {
+      set key [list $half $gate]
+    }
+    if { $position == 0 } {
+      set first $key
+    }
+    set last $key
+    dict lappend runs $key $inst
+    incr position
+  }
+
+  set grouped [dict get $runs $first]
+  set runs [dict remove $runs $first]
+  set tail {}
+  if { $last ne $first } {
+    set tail [dict get $runs $last]
+    set runs [dict remove $runs $last]
+  }
+  foreach half {0 1} {
+    set left [dict filter $runs script {key members} { expr { [lindex $key 0] == $half } }]
+    while { [dict size $left] > 0 } {
+      lassign [[lindex $grouped end] getLocation] x y
+      set best_distance ""
+      dict for {key members} $left {
+        foreach run [list $members [lreverse $members]] {
+          lassign [[lindex $run 0] getLocation] run_x run_y
+          set distance [expr { abs($run_x - $x) + abs($run_y - $y) }]
+          if { $best_distance eq "" || $distance < $best_distance } {
+            set best_distance $distance
+            set best_key $key
+            set best_run $run
+          }
+        }
+      }
+      lappend grouped {*}$best_run
+      set left [dict remove $left $best_key]
+    }
+  }
+  return [concat $grouped $tail]
+}
+
 # chains 0 to 6 on core_clk, chain 7 on reg_clk
 set chains {}
 set by_height {}
@@ -159,9 +226,9 @@ foreach item [lsort -integer -decreasing -index 1 $by_height] {
 set slice [expr { int(ceil([llength $core_flops] / 7.0)) }]
 for { set chain 0 } { $chain < 7 } { incr chain } {
   set part [lrange $core_flops [expr { $chain * $slice }] [expr { ($chain + 1) * $slice - 1 }]]
-  lappend chains $chain core_clk [chain_order $part $dbu]
+  lappend chains $chain core_clk [gate_order [chain_order $part $dbu]]
 }
-lappend chains 7 reg_clk [chain_order [dict get $domain_flops reg_clk] $dbu]
+lappend chains 7 reg_clk [gate_order [chain_order [dict get $domain_flops reg_clk] $dbu]]
 
 set scan_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set report [open $::env(REPORTS_DIR)/scan_chains.csv w]

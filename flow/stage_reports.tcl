@@ -8,6 +8,14 @@ proc extract_wires { spef } {
   }
 }
 
+# options of the hold repair that the tool's make include gives
+proc hold_repair_options {} {
+  if { [info exists ::env(BFE_HOLD_REPAIR_OPTIONS)] } {
+    return $::env(BFE_HOLD_REPAIR_OPTIONS)
+  }
+  return {}
+}
+
 # the database escapes the brackets of generated names
 proc db_name { object } {
   return [string map {[ \\[ ] \\]} [get_full_name $object]]
@@ -20,6 +28,15 @@ proc clock_pin_of { cell } {
     }
   }
   return ""
+}
+
+proc cell_pin { cell port } {
+  foreach pin [get_pins -of_objects $cell] {
+    if { [get_property $pin lib_pin_name] eq $port } {
+      return $pin
+    }
+  }
+  utl::error FLW 944 "[get_full_name $cell] has no pin $port"
 }
 
 proc macro_names {} {
@@ -150,4 +167,209 @@ proc report_stage { stage } {
     -digits 1 > $reports/${stage}_hold_slow.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
   report_macro_clocks $reports/${stage}_macro_clock.rpt
+}
+
+# clock gate above a register's clock pin, through the tree's buffers, or
+# "ungated" for a register on the free tree
+proc clock_gate_of { clock_pin } {
+  set start [get_full_name [get_nets -of_objects $clock_pin]]
+  if { [info exists ::gate_of_net($start)] } {
+    return $::gate_of_net($start)
+  }
+  set gate ungated
+  set net [get_nets -of_objects $clock_pin]
+  while { 1 } {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if { [llength $driver] != 1 } {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if { [string match ICG* $master] } {
+      set gate [get_full_name $cell]
+      break
+    }
+    if { ![regexp {^(BUF|INV|CKINV)} $master] } {
+      break
+    }
+    set net [get_nets -of_objects [cell_pin $cell A]]
+  }
+  set ::gate_of_net($start) $gate
+  return $gate
+}
+
+proc register_of_pin { pin } {
+  if { $pin eq "" } {
+    return ""
+  }
+  set cell [get_cells -of_objects $pin]
+  if { [is_flop $cell] } {
+    return $cell
+  }
+  return ""
+}
+
+# class of a hold endpoint, with its startpoint for scan hops
+proc hold_class { end_pin start_pin } {
+  set name [get_full_name $end_pin]
+  if { [string match eg_* $name] } {
+    return egress_port
+  }
+  if { [string first / $name] < 0 } {
+    return other_port
+  }
+  set cell [get_cells -of_objects $end_pin]
+  if { [get_property $cell is_macro] } {
+    return macro_input
+  }
+  set master [get_property $cell ref_name]
+  if { [string match ICG* $master] } {
+    return gate_enable
+  }
+  if { [get_property $end_pin lib_pin_name] eq "SI" } {
+    set start [register_of_pin $start_pin]
+    if { $start eq "" } {
+      return scan_from_port
+    }
+    if { [clock_gate_of [clock_pin_of $start]] eq [clock_gate_of [clock_pin_of $cell]] } {
+      return scan_same_gate
+    }
+    return scan_between_gates
+  }
+  return functional
+}
+
+# endpoints under the hold margin at the fast corner, by class, with the worst
+# slack of each
+proc report_hold_classes { file_name margin } {
+  set counts [dict create]
+  set worst [dict create]
+  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000000 -endpoint_path_count 1 \
+      -slack_max $margin] {
+    set class [hold_class [get_property $path endpoint] [get_property $path startpoint]]
+    set slack [get_property $path slack]
+    dict incr counts $class
+    if { ![dict exists $worst $class] || $slack < [dict get $worst $class] } {
+      dict set worst $class $slack
+    }
+  }
+  set report [open $file_name w]
+  puts $report [format "%-20s %9s %10s" class endpoints worst_ps]
+  foreach class [lsort [dict keys $counts]] {
+    puts $report [format "%-20s %9d %10.1f" $class [dict get $counts $class] [dict get $worst $class]]
+  }
+  set egress [find_timing_paths -path_delay min -corner fast -to [get_ports eg_*] -group_path_count 1]
+  if { [llength $egress] == 0 } {
+    utl::error FLW 952 "no hold path reaches the egress outputs"
+  }
+  puts $report [format "worst eg_* output hold at the fast corner: %.1f ps" [get_property [lindex $egress 0] slack]]
+  close $report
+}
+
+# cells of the layout by where they came from, told by the names that each
+# step gives its cells
+proc report_cell_origins { file_name } {
+  set counts [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if { [[$inst getMaster] isBlock] } {
+      set origin macro
+    } elseif { [regexp {^(TAPCELL|FILLER|DECAP)} $master] } {
+      set origin physical
+    } elseif { [regexp {^(clkbuf|clkload|macro_clock_buffer|cts_)} $name] } {
+      set origin clock_tree
+    } elseif { [string match hold* $name] } {
+      set origin hold
+    } elseif { [regexp {^(input|output)[0-9]+$} $name] } {
+      set origin port_buffer
+    } elseif { [string match scan_out_buffer* $name] } {
+      set origin scan
+    } elseif { [regexp {^(rebuffer|remap|load_slew|split|wire|max_length|max_cap|fanout|gate_clone|clone|place)} $name] } {
+      set origin repair
+    } else {
+      set origin synthesized
+    }
+    dict incr counts $origin
+  }
+  set report [open $file_name w]
+  puts $report [format "%-14s %9s" origin cells]
+  foreach origin [lsort [dict keys $counts]] {
+    puts $report [format "%-14s %9d" $origin [dict get $counts $origin]]
+  }
+  close $report
+}
+
+# hold buffers by the class of the first endpoint that each one's chain reaches
+proc report_hold_buffers { file_name } {
+  set counts [dict create]
+  foreach cell [get_cells hold*] {
+    set pin [cell_pin $cell Y]
+    set class unknown
+    for { set step 0 } { $step < 50 } { incr step } {
+      set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==input"]
+      set ports [get_ports -quiet -of_objects [get_nets -of_objects $pin]]
+      if { [llength $ports] > 0 } {
+        set class [hold_class [lindex $ports 0] ""]
+        break
+      }
+      if { [llength $loads] == 0 } {
+        break
+      }
+      set load [lindex $loads 0]
+      set load_cell [get_cells -of_objects $load]
+      if { [regexp {^(BUF|HB)} [get_property $load_cell ref_name]] } {
+        set pin [cell_pin $load_cell Y]
+        continue
+      }
+      set source [source_register $cell]
+      set class [hold_class $load $source]
+      break
+    }
+    dict incr counts $class
+  }
+  set report [open $file_name w]
+  puts $report [format "%-20s %9s" class buffers]
+  foreach class [lsort [dict keys $counts]] {
+    puts $report [format "%-20s %9d" $class [dict get $counts $class]]
+  }
+  close $report
+}
+
+# register or port that drives a chain of buffers, as a pin
+proc source_register { cell } {
+  for { set step 0 } { $step < 50 } { incr step } {
+    set net [get_nets -of_objects [cell_pin $cell A]]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if { [llength $driver] != 1 } {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    if { ![regexp {^(BUF|HB)} [get_property $cell ref_name]] } {
+      return $driver
+    }
+  }
+  return ""
+}
+
+# mean early arrival at the fast corner of the registers behind each clock gate
+proc report_gate_arrivals { file_name } {
+  set sums [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if { [get_property $cell is_macro] || ![is_flop $cell] } {
+      continue
+    }
+    set gate [clock_gate_of $pin]
+    set arrival [clock_arrival $pin fast early]
+    dict lappend sums $gate $arrival
+  }
+  set report [open $file_name w]
+  puts $report [format "%-48s %9s %9s %9s %9s" gate registers mean_ps min_ps max_ps]
+  foreach gate [lsort [dict keys $sums]] {
+    set values [dict get $sums $gate]
+    puts $report [format "%-48s %9d %9.1f %9.1f %9.1f" $gate [llength $values] [mean $values] \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  }
+  close $report
 }
