@@ -8,6 +8,11 @@ LAYOUT_CORES ?= 8
 LAYOUT_PIN_ORDER ?= flow/pin_order.csv
 PYTHON ?= python3
 
+# The router's hold repair also pads ends that already meet the hold margin,
+# which took thousands of buffers where the margin alone was asked for; this
+# option confines it to the ends that miss the margin.
+export BFE_HOLD_REPAIR_OPTIONS ?= -hold_missed_only
+
 LAYOUT_WORK := $(abspath $(LAYOUT_DIR))
 LAYOUT_RESULTS := $(LAYOUT_WORK)/results/asap7/bfe/base
 LAYOUT_REPORTS := $(LAYOUT_WORK)/reports/asap7/bfe/base
