@@ -13,3 +13,8 @@ write_sdc -no_timestamp $::env(RESULTS_DIR)/6_final.sdc
 
 extract_wires $::env(RESULTS_DIR)/6_final.spef
 report_stage 6_final
+
+# where the cells came from, and the hold buffers by what they serve
+report_cell_origins $::env(REPORTS_DIR)/6_final_cell_origins.rpt
+report_hold_buffers $::env(REPORTS_DIR)/6_final_hold_buffers.rpt
+report_hold_classes $::env(REPORTS_DIR)/6_final_hold_classes.rpt 0
