@@ -24,7 +24,7 @@ model-test:
 cases:
 	$(PYTHON) model/gen_cases.py tests/cases
 
-# testbench and mutants on the RTL, by the sign-off command
+# testbench, coverage and mutants on the RTL, by the sign-off command
 bench:
 	signoff run signoff/bfe.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/ci-bench
 
