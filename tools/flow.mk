@@ -106,7 +106,7 @@ LAYOUT_STAGE_SCRIPTS := flow/stage_reports.tcl flow/config.mk
 
 cts: $(LAYOUT_RESULTS)/4_cts.def
 
-$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_6_place_repair_timing.odb flow/cts.tcl flow/macro_clock.tcl flow/port_clocks.tcl \
+$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_6_place_repair_timing.odb flow/cts.tcl flow/macro_clock.tcl \
   $(LAYOUT_STAGE_SCRIPTS) $(wildcard constraints/*.sdc)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/cts.tcl) RUN_LOG_NAME_STEM=4_cts
 
