@@ -80,11 +80,6 @@ check_placement -verbose
 estimate_parasitics -placement
 report_clock_skew > $::env(REPORTS_DIR)/4_cts_skew_tree.rpt
 
-source $::env(BFE_FLOW_DIR)/port_clocks.tcl
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-
 # The port budgets count from the registers' mean clock arrival, which the
 # constraints measure once the tree stands, so they are read again here.
 set ::clock_tree_built 1
