@@ -206,3 +206,81 @@ RTL freeze.
      - ``make bench`` runs the coverage check as well. Coverage stands at 100% of
        lines and branches, so no stimulus or exclusion was added.
      - ``make bench`` in CI
+
+Layout and constraint findings
+------------------------------
+
+The cases below were found in the layout, the constraints and the hand-off
+views after RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - L-1
+     - serious
+     - Chains stitched by location cross from one clock gate's registers to
+       another's wherever two gates share an area, and a hop between gated
+       branches misses hold by up to 33 ps, since the derates are taken back
+       only above the gates. The skid and E6 registers alternate bit by bit, so
+       the tree's repair took 5,429 buffers for scan hops.
+     - Each half of a chain runs through one gate's registers at a time, with
+       the chain ends kept at the east edge.
+     - runs ``route-hold-cause`` (77 buffers on such hops), ``make
+       check-floorplan`` and ``make scan-check`` on the routed layout
+   * - L-2
+     - serious
+     - The global routes overstate the clock tree: the latest arrival of
+       ``core_clk`` read up to 116 ps more on them than on the extracted
+       layout. Hold repaired there added about 3,800 buffers against skew that
+       the routed layout does not have, most on the ``eg_*`` outputs and the
+       E5-to-skid paths.
+     - Hold is judged and repaired at global route on the placement estimate,
+       which comes within 4 ps of the extracted tree, and the ECO repairs what
+       the extracted layout leaves under the margin.
+     - run ``route-hold-cause``, sign-off slack
+   * - L-3
+     - serious
+     - Both sign-off modes held ``scan_en`` by case analysis, so the enable's
+       tree to every scan register and the clock gates' test enables was never
+       timed at sign-off.
+     - Shift mode holds only ``scan_mode`` and gives ``scan_en`` an input delay
+       of half the shift period on both clocks. The layout's multicycle on the
+       enables rests on the rule that they change only at the shift period,
+       which the specification states.
+     - sign-off slack in mode ``shift`` (run ``signoff-hold-cause``), the scan
+       testbench's check of the enable window
+   * - L-4
+     - minor
+     - The typical-only macro was derated by 10% at every corner, although the
+       kit's scan register slows by 1.42 to 1.75 times from TT to SS and
+       speeds up to 0.63 times at FF.
+     - The derates come from the kit's ratios (1.84 late at SS, 0.60 early at
+       FF, with the on-chip variation), corner by corner, as the specification
+       derives them.
+     - sign-off slack, ``flow/macro_paths.tcl`` (run ``signoff-hold-cause``)
+   * - L-5
+     - minor
+     - The tree places the egress and ingress gated branches anywhere within
+       about 15 ps of the mean register arrival, from which the port budgets
+       count with 0 ps of hold. The bits of the late or early side take a hold
+       buffer each (317 on ``eg_*``, about 280 on ``in_*`` in run
+       ``route-hold-cause``).
+     - Not fixed. Three attempts to set the branches against the mean moved
+       the misses onto the E5-to-skid and skid-to-E6 paths, which have no logic
+       between registers that clock at about the mean.
+     - run record ``hold-cause``, listed in the README
+   * - L-6
+     - minor
+     - The Liberty timing models carry no on-chip variation on their arcs, so
+       a chip that took them as they stand would see outputs up to 28.5 ps
+       early for setup and late for hold.
+     - The integration notes state that the chip derates the block's arcs by
+       its own 5%, and the model comparison applies that derate; it then
+       agrees within 0.71 ps at every corner.
+     - ``make compare-timing-model`` (run record ``views-timing-model``)

@@ -12,7 +12,7 @@ units, pipeline, clocking, floorplan, cells and the budgets that size them.
 
 The block is one flat hardened level in the ASAP7 kit, closed on the
 yield-approved cell list at 1.1 GHz, with ten ``fakeram7_256x256`` macros and
-about 50,000 placed cells.
+54,781 cells once routed (see Sizes).
 
 Units
 -----
@@ -253,6 +253,34 @@ below are those of the first synthesis and placement at 10 lanes (run
    * - band heights
      - 18.60, 84.00 and 31.32 um
      - north, macro and south bands from the cell area that each holds
+
+The plan started from about 50,000 placed cells. The routed block at 10 lanes
+holds 54,781 cells besides taps, fill and the macros (run ``route-hold-cause``),
+50,568 of them after placement repair. They come from these steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - origin
+     - cells
+   * - synthesis (registers, logic and the inverters behind the scan registers'
+       QN outputs)
+     - 38,870
+   * - buffers at the ports
+     - 3,189
+   * - buffers and resized copies from placement and routing repair
+     - 9,237
+   * - clock tree
+     - 846
+   * - hold buffers
+     - 2,639
+   * - total
+     - 54,781
+
+Of the hold buffers, 2,203 serve functional paths (most of them the ingress
+inputs and the pairs' E3-to-E4 chunk delay), 317 the egress outputs and 119 scan
+hops, ports and clock-gate enables. ``flow/final.tcl`` reports the origins by the
+names that each step gives its cells.
    * - lane channel
      - 38.83 um
      - the channel cells of both lanes at 13% of the channel
