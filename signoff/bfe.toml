@@ -113,6 +113,14 @@ from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins into their reset synchronizers"
 
+# in shift the scan enable is free, so the reset pins reach their
+# synchronizers' first stages through the scan registers' functional inputs
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "asynchronous reset pins into their reset synchronizers, with scan_mode holding the synchronized resets inactive"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.channel_address", "u_regs.channel_wdata", "u_regs.channel_write", "u_regs.g_stage[*].word"]
