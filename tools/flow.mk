@@ -100,7 +100,7 @@ place-route-estimate: $(LAYOUT_RESULTS)/3_6_place_repair_timing.odb flow/route_e
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/route_estimate.tcl) RUN_LOG_NAME_STEM=3_9_route_estimate
 
 # clock tree, routing and the final views, each stage from the one before
-LAYOUT_STAGE_SCRIPTS := flow/stage_reports.tcl flow/via_resistance.tcl flow/config.mk
+LAYOUT_STAGE_SCRIPTS := flow/stage_reports.tcl flow/config.mk
 
 .PHONY: cts route gds final
 

@@ -54,7 +54,7 @@ $(VIEWS_NETLISTS) &: $(VIEWS_ODB) flow/write_netlists.tcl flow/write_netlist.tcl
 	  $(VIEWS_RUN) flow/write_netlists.tcl > $(VIEWS_LOGS)/netlist.log 2>&1 \
 	  || { tail -5 $(VIEWS_LOGS)/netlist.log; rm -f $(VIEWS_NETLISTS); exit 1; }
 
-$(VIEWS_SPEFS) &: $(VIEWS_ODB) flow/write_spef.tcl flow/via_resistance.tcl
+$(VIEWS_SPEFS) &: $(VIEWS_ODB) flow/write_spef.tcl
 	mkdir -p $(VIEWS_LOGS)
 	VIEWS_ODB=$(VIEWS_ODB) VIEWS_RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules VIEWS_SLOW_SPEF=$(VIEWS_DIR)/bfe_slow.spef \
 	VIEWS_FAST_SPEF=$(VIEWS_DIR)/bfe_fast.spef $(VIEWS_RUN) flow/write_spef.tcl > $(VIEWS_LOGS)/spef.log 2>&1 \
