@@ -1,9 +1,6 @@
-source $::env(BFE_FLOW_DIR)/via_resistance.tcl
-
 # extracted wires for the timer of both corners, through a SPEF file, which is
 # how the router's timer takes them
 proc extract_wires { spef } {
-  set_via_resistance $::env(PLATFORM_DIR)/setRC.tcl
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   foreach corner {slow fast} {

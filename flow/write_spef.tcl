@@ -3,9 +3,6 @@ if { ![design_is_routed] } {
   error "[file tail $::env(VIEWS_ODB)] is not routed, so it has no wires to extract"
 }
 
-source [file join [file dirname [info script]] via_resistance.tcl]
-set_via_resistance [file join [file dirname $::env(VIEWS_RC_RULES)] setRC.tcl]
-
 # The platform's rules hold a single model, so the slow and fast files carry
 # the same wires.
 extract_parasitics -ext_model_file $::env(VIEWS_RC_RULES)
