@@ -102,3 +102,26 @@ scan-check: tests/scan/bfe_scan_tb.sv tests/scan/scan_plan.py $(NETLIST) $(SCAN_
 	  2> $(SCAN_DIR)/plan.log; status=$$?; cat $(SCAN_DIR)/plan.log; exit $$status
 	$(call simulate,$(SCAN_DIR)/scan.log,tests/scan/bfe_scan_tb.sv $(MACRO_MODEL) $(NETLIST) -f $(CELL_MODELS) \
 	  -f $(SCAN_DIR)/plan.args --top bfe_scan_tb,SCAN PASS)
+
+# worst macro and scan-enable paths of the signed-off layout at SS and FF, on
+# the sign-off run's own layout and parasitics
+PATHS_SIGNOFF ?= build/signoff/bfe
+PATHS_DIR ?= build/paths
+PATHS_LIBRARY_SET_SS := WC
+PATHS_LIBRARY_SET_FF := BC
+PATHS_ROLE_SS := slow
+PATHS_ROLE_FF := fast
+PATHS_REPORTS := $(foreach mode,func shift,$(foreach corner,SS FF,$(PATHS_DIR)/$(mode)_$(corner).rpt))
+
+.PHONY: paths
+paths: $(PATHS_REPORTS)
+	head -n 20 $^
+
+$(PATHS_DIR)/%.rpt: flow/report_paths.tcl $(wildcard constraints/*.sdc)
+	mkdir -p $(@D)
+	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	libs="$$($(ORFS) print-$(PATHS_LIBRARY_SET_$(word 2,$(subst _, ,$*)))_NLDM_LIB_FILES print-ADDITIONAL_LIBS | sed -n 's/^[A-Z_]*: //p')"; \
+	SIGNOFF_ROLE=$(PATHS_ROLE_$(word 2,$(subst _, ,$*))) PATHS_ODB=$(PATHS_SIGNOFF)/layout/final.odb PATHS_LIBS="$$libs" \
+	PATHS_SPEF=$(PATHS_SIGNOFF)/parasitics/$$corner.spef PATHS_SDC=constraints/$$mode.sdc PATHS_REPORT=$@ \
+	  openroad -exit -no_init -no_splash flow/report_paths.tcl > $(@:.rpt=.log) 2>&1 || { tail -5 $(@:.rpt=.log); rm -f $@; exit 1; }
+	grep -q 'scan enable, hold' $@
