@@ -75,8 +75,6 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M5
 
 # routing ECO
-# Hold left after routing is repaired on extracted wires to a margin of 10 ps.
-# The sign-off extraction gives vias a resistance that the layout's extraction
-# leaves out, and read a scan hop between two clock gates' branches 6.2 ps
-# worse at FF (run route-hold-cause).
-export BFE_ECO_HOLD_MARGIN = 10
+# Hold left after routing is repaired to a margin of 5 ps on wires extracted
+# with the vias' resistance, as sign-off extracts them.
+export BFE_ECO_HOLD_MARGIN = 5

@@ -4,7 +4,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 source $::env(BFE_FLOW_DIR)/stage_reports.tcl
 source $::env(BFE_FLOW_DIR)/gap_parity.tcl
 set_propagated_clock [all_clocks]
-extract_wires $::env(RESULTS_DIR)/5_3_eco_before.spef
+
+# The routed wires come from an extraction that gives the vias their
+# resistance, as the sign-off extraction does.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(BFE_ECO_SPEF)
+}
 report_stage 5_3_eco_before
 
 set block [ord::get_db_block]
