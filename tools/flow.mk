@@ -117,8 +117,19 @@ $(LAYOUT_RESULTS)/5_2_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb flow/detail_route
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/detail_route.tcl) RUN_LOG_NAME_STEM=5_2_route
 
 # the last violations are repaired on the routed database
-$(LAYOUT_RESULTS)/5_3_eco.odb: $(LAYOUT_RESULTS)/5_2_route.odb flow/eco.tcl flow/gap_parity.tcl $(LAYOUT_STAGE_SCRIPTS)
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco
+# The router's extraction gives vias no resistance (its SPEF came out the same
+# with the cut layers' resistance set), so OpenROAD extracts the routed
+# layout for the ECO, as the sign-off command does.
+$(LAYOUT_RESULTS)/5_2_route_vias.spef: $(LAYOUT_RESULTS)/5_2_route.def flow/extract_vias.tcl
+	lefs="$$($(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed -n 's/^[A-Z_]*: //p')"; \
+	EXTRACT_LEFS="$$lefs" EXTRACT_DEF=$< EXTRACT_RC_SCRIPT=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	EXTRACT_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules EXTRACT_SPEF=$@ \
+	  openroad -exit -no_init -no_splash flow/extract_vias.tcl > $(@:.spef=.log) 2>&1 \
+	  || { tail -5 $(@:.spef=.log); rm -f $@; exit 1; }
+
+$(LAYOUT_RESULTS)/5_3_eco.odb: $(LAYOUT_RESULTS)/5_2_route.odb $(LAYOUT_RESULTS)/5_2_route_vias.spef flow/eco.tcl \
+  flow/gap_parity.tcl $(LAYOUT_STAGE_SCRIPTS)
+	BFE_ECO_SPEF=$(LAYOUT_RESULTS)/5_2_route_vias.spef $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco
 
 $(LAYOUT_RESULTS)/5_4_fill.odb: $(LAYOUT_RESULTS)/5_3_eco.odb flow/fill.tcl flow/config.mk
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/fill.tcl) RUN_LOG_NAME_STEM=5_4_fill
