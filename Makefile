@@ -56,8 +56,11 @@ test:
 FINAL_DEF := $(LAYOUT_RESULTS)/6_final.def
 FINAL_NETLIST := $(CHECKS_DIR)/netlists/6_final.v
 
+# SIGNOFF_FLAGS passes --release or --record to the sign-off run
+SIGNOFF_FLAGS ?=
+
 signoff: place final views
-	signoff run signoff/bfe.toml -j $(SIGNOFF_CORES) --out build/signoff/bfe
+	signoff run signoff/bfe.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/bfe
 	$(MAKE) --no-print-directory signoff-checks
 
 signoff-checks: $(FINAL_DEF)
