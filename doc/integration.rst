@@ -1,20 +1,18 @@
 Integration
 ===========
 
-``bfe`` is handed to chip integration as one hardened block, placed four times,
-once in each forwarding pipeline. Each copy sits between the header parser to the
-north and the replication engine to the south, and takes its register port,
-clocks, resets and scan from the east. The ports and their behaviour are given
-in the interface document.
+``bfe`` is handed to chip integration as one flat hardened block in the ASAP7
+kit. The chip places four copies, one in each forwarding pipeline. Each copy sits
+between the header parser to the north and the replication engine to the south,
+and takes its register port, clocks, resets and scan from the east. The ports and
+their behaviour are given in the interface document.
 
-Every view listed below was built from the routed database of run
-``route-held-sync`` (see Status).
+Every figure in these notes comes from the routed layout of run
+``route-hold-cause`` (``6_final.odb`` with its DEF and GDS) and from the views
+that ``make views`` built from it, unless the text names another source.
 
 Outline
 -------
-
-The outline comes from the floorplan of the 10-lane layout (run
-``place-10-lanes``). The core is inset by 1.08 um on every side of the die.
 
 .. list-table::
    :header-rows: 1
@@ -22,281 +20,292 @@ The outline comes from the floorplan of the 10-lane layout (run
    * - item
      - value
    * - die
-     - 537.462 um x 136.080 um, origin at the lower left corner
+     - 537.354 um x 136.080 um (73,123.1 um2), origin at the lower left corner
    * - core
-     - 535.302 um x 133.920 um
+     - 535.194 um x 133.920 um (71,673.2 um2), from (1.080, 1.080) to
+       (536.274, 135.000) um
+   * - rows
+     - 496 rows of the ``asap7sc7p5t`` site (0.054 um x 0.270 um)
    * - aspect ratio
-     - 3.95 to 1, long edges north and south
-   * - signal layers
-     - M1 to M7
-   * - supply layers
-     - M8 and M9, with the supply pins on M9
+     - 3.95 to 1 for the die and 4.00 to 1 for the core, long edges north and south
    * - macros inside
-     - 10 ``fakeram7_256x256``, one row across the middle band
+     - 10 ``fakeram7_256x256`` (33.25 um x 84.00 um) in one row from y = 32.400 um
+       to 116.400 um
+   * - standard cells
+     - 54,781 besides taps, fillers and decaps
 
-The pin sides hold for a copy placed R0 or MY. A copy placed MY has its east pins
-on the west edge and its lanes in reverse order along the south edge, so the
-replication engine's pins must be mirrored to match.
+The abstract gives the size with no ``ORIGIN`` statement, so its origin is the
+lower left corner of the die, as in the DEF.
+
+Each macro belongs to one lane, and each pair of lanes faces one channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - x of the lower left corner (um)
+     - orientation
+   * - 0, 2, 4, 6, 8
+     - 1.080, 108.540, 216.000, 323.514, 430.974
+     - MY (``FN`` in the DEF)
+   * - 1, 3, 5, 7, 9
+     - 73.116, 180.630, 288.090, 395.550, 503.010
+     - R0 (``N`` in the DEF)
+
+Orientation
+~~~~~~~~~~~
+
+A copy is placed R0 or MY. Both keep the ingress pins on the north edge and the
+egress pins on the south edge. Any other orientation would turn the ingress edge
+away from the header parser. The abstract has no ``SYMMETRY`` statement, so the
+chip's floorplan must give each copy its orientation.
+
+MY mirrors the block about its vertical axis, which maps x to 537.354 um less x
+and keeps y. An MY copy therefore has:
+
+- its east pins on the west edge, still in the same order from north to south
+- its north and south pins in reverse order from west to east, so that lane 9
+  lies at the west end, lane 0 at the east end, and ``in_data[255]`` at the west
+  end of the ingress group (x = 249.438 um) with ``in_valid`` at its east end
+  (x = 287.886 um)
+- its M9 straps at mirrored positions, which the bumps must follow
+
+Both neighbors must mirror their pin order at an MY copy. The M5 pins of an R0
+copy lie 0.012 um past a multiple of the 0.048 um track pitch from the copy's
+origin, and those of an MY copy 0.030 um past one, because the die width is not
+a whole number of M5 pitches. The origin of each copy must be chosen so that its
+pins fall on the chip's M5 tracks.
 
 Pins
 ----
 
-Every signal pin is placed by script from ``flow/pin_order.csv``, the pin order
-written for both neighbors. North and south pins run from west to east and east
-pins from north to south, in the order of that file. Pins on the long edges are on
-M5 at a pitch of 0.144 um, and pins on the east edge are on M4 at 0.192 um.
-Positions are the pin centres, along the edge, in the placed layout.
+Every signal pin is placed by the floorplan script from ``flow/pin_order.csv``,
+the pin order that both neighbors must follow. North and south pins run from
+west to east and east pins from north to south, in the order of that file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pitch
+     - pin centres
+   * - north
+     - M5
+     - 0.144 um, every third track
+     - y = 136.038 um
+   * - south
+     - M5
+     - 0.144 um, every third track
+     - y = 0.042 um
+   * - east
+     - M4
+     - 0.192 um, every fourth track
+     - x = 537.312 um
+
+Each pin is a rectangle of 0.024 um x 0.084 um that reaches 0.084 um into the
+die from its edge. Positions below are pin centres from the lower left corner of
+an R0 copy.
 
 .. list-table::
    :header-rows: 1
 
    * - group
      - edge
-     - layer
      - pins
      - first pin
      - last pin
+     - first position (um)
+     - last position (um)
      - span (um)
    * - ingress
      - north
-     - M5
      - 268
      - ``in_valid``
      - ``in_data[255]``
-     - x 249.516 to 287.964
+     - x 249.468
+     - x 287.916
+     - 38.448
    * - lane 0 data
      - south
-     - M5
      - 256
      - ``eg_data[0]``
      - ``eg_data[255]``
-     - x 1.068 to 37.836
+     - x 1.068
+     - x 37.836
+     - 36.768
    * - lane 1 data
      - south
-     - M5
      - 256
      - ``eg_data[256]``
      - ``eg_data[511]``
-     - x 71.436 to 108.156
+     - x 71.388
+     - x 108.108
+     - 36.720
    * - lane 2 data
      - south
-     - M5
      - 256
      - ``eg_data[512]``
      - ``eg_data[767]``
-     - x 108.732 to 145.452
+     - x 108.684
+     - x 145.404
+     - 36.720
    * - lane 3 data
      - south
-     - M5
      - 256
      - ``eg_data[768]``
      - ``eg_data[1023]``
-     - x 178.908 to 215.628
+     - x 178.908
+     - x 215.628
+     - 36.720
    * - lane 4 data
      - south
-     - M5
      - 256
      - ``eg_data[1024]``
      - ``eg_data[1279]``
-     - x 216.204 to 252.924
+     - x 216.204
+     - x 252.924
+     - 36.720
    * - egress control and residual
      - south
-     - M5
      - 272
      - ``eg_valid``
      - ``eg_resid[255]``
-     - x 253.500 to 292.524
+     - x 253.500
+     - x 292.524
+     - 39.024
    * - lane 5 data
      - south
-     - M5
      - 256
      - ``eg_data[1280]``
      - ``eg_data[1535]``
-     - x 293.100 to 329.820
+     - x 293.100
+     - x 329.820
+     - 36.720
    * - lane 6 data
      - south
-     - M5
      - 256
      - ``eg_data[1536]``
      - ``eg_data[1791]``
-     - x 330.396 to 367.116
+     - x 330.396
+     - x 367.116
+     - 36.720
    * - lane 7 data
      - south
-     - M5
      - 256
      - ``eg_data[1792]``
      - ``eg_data[2047]``
-     - x 393.948 to 430.668
+     - x 393.804
+     - x 430.524
+     - 36.720
    * - lane 8 data
      - south
-     - M5
      - 256
      - ``eg_data[2048]``
      - ``eg_data[2303]``
-     - x 431.244 to 467.964
+     - x 431.100
+     - x 467.820
+     - 36.720
    * - lane 9 data
      - south
-     - M5
      - 256
      - ``eg_data[2304]``
      - ``eg_data[2559]``
-     - x 499.692 to 536.412
+     - x 499.548
+     - x 536.268
+     - 36.720
    * - register port
      - east
-     - M4
      - 83
      - ``cfg_req``
      - ``cfg_rdata[31]``
-     - y 134.796 to 119.052
+     - y 134.796
+     - y 119.052
+     - 15.744
    * - register clock and scan
      - east
-     - M4
      - 4
      - ``reg_clk``
      - ``scan_out[7]``
-     - y 118.860 to 118.284
+     - y 118.860
+     - y 118.284
+     - 0.576
    * - core clock
      - east
-     - M4
      - 4
      - ``core_clk``
      - ``scan_mode``
-     - y 31.116 to 30.540
+     - y 31.116
+     - y 30.540
+     - 0.576
    * - core scan
      - east
-     - M4
      - 14
      - ``scan_in[0]``
      - ``scan_out[6]``
-     - y 30.348 to 27.852
+     - y 30.348
+     - y 27.852
+     - 2.496
 
 The ingress group runs ``in_valid``, ``in_ready``, ``in_first``, ``in_last``,
-``in_len[0:3]``, ``in_tbl[0:3]`` and ``in_data[0:255]``, centred on the north edge
-above the ingress register. The egress control and residual group runs
+``in_len[0:3]``, ``in_tbl[0:3]`` and ``in_data[0:255]``, centred on the north
+edge above the ingress register. The egress control and residual group runs
 ``eg_valid``, ``eg_ready``, ``eg_first``, ``eg_last``, ``eg_local``, ``eg_err``,
 ``eg_copy[0:9]`` and ``eg_resid[0:255]``, between lanes 4 and 5. Each lane's 256
-data pins lie under their lane, in lane order from west to east. The
-register port runs ``cfg_req``, ``cfg_we``, ``cfg_ack``, ``cfg_addr[0:15]``,
+data pins lie under its macro, in bit order from west to east. On the east edge
+the register port runs ``cfg_req``, ``cfg_we``, ``cfg_ack``, ``cfg_addr[0:15]``,
 ``cfg_wdata[0:31]`` and ``cfg_rdata[0:31]`` in the north band, followed by
-``reg_clk``, ``reg_rst_n`` and the pins of chain 7. In the south band, ``core_clk``,
-``core_rst_n``, ``scan_en`` and ``scan_mode`` are followed by the pins of chains 0
-to 6, ``scan_in[i]`` before ``scan_out[i]``.
+``reg_clk``, ``reg_rst_n``, ``scan_in[7]`` and ``scan_out[7]``. In the south band
+``core_clk``, ``core_rst_n``, ``scan_en`` and ``scan_mode`` are followed by the
+pins of chains 0 to 6, ``scan_in[i]`` before ``scan_out[i]``.
 
-``bfe_pins.csv`` lists every one of the 3,205 signal pins with its direction, edge,
-layer and centre, in this order. It is generated from the layout's DEF, so it
-gives the placed positions, not the planned ones. Its script stops when a pin lies
-on another edge than the pin order gives, or when the pin order and the layout do
-not have the same pins.
+The pins of lane 0 do not keep the 0.144 um pitch. Neighbouring pins there lie
+0.096, 0.144 or 0.192 um apart, because the group starts at the core edge
+halfway between two M5 tracks and the floorplan script's rounding to the track
+grid alternates from there. The replication engine must take lane 0's positions
+from the pin table rather than from the pitch.
 
-Clocks and resets
------------------
+``views/bfe_pins.csv`` lists every one of the 3,205 signal pins (332 inputs and 2,873
+outputs) with its direction, edge, layer, centre and group, in the order of the
+pin order file. It is written from the layout's DEF, and its layer and centre
+agree with the abstract LEF for every pin. The supply pins ``VDD`` and ``VSS``
+appear in the abstract only.
 
-Both clocks enter at the east edge. ``core_clk`` enters at the east end of the
-south band and runs west along the strip. ``reg_clk`` enters at the east end of the
-north band, beside the register block.
+Keep-outs
+---------
 
-.. list-table::
-   :header-rows: 1
-
-   * - pin
-     - position
-     - functional mode
-     - shift mode
-   * - ``core_clk``
-     - east, y = 31.116 um
-     - 909 ps
-     - 10 ns
-   * - ``reg_clk``
-     - east, y = 118.860 um
-     - 10 ns, asynchronous to ``core_clk``
-     - 10 ns
-
-The chip's clock tree drives each clock pin. The timing models give the block's
-own insertion delay from each clock pin to its registers
-(``max_clock_tree_path`` and ``min_clock_tree_path``), which the chip's tree must
-allow for when it balances the block against the neighbors' port registers. The
-models built so far come from a database without a clock tree and give 0 there.
-
-Both resets are asynchronous active-low pins, synchronized inside the block
-(Interface, Resets). The chip must keep to the power-up order given there.
+The abstract closes every layer that the block uses over the whole die, so the
+chip reaches the block only at its pins.
 
 .. list-table::
    :header-rows: 1
 
-   * - pin
-     - position
-     - minimum length
-     - power-up
-   * - ``reg_rst_n``
-     - east, y = 118.668 um
-     - 4 ``reg_clk`` cycles
-     - asserted from power-up, held for at least 4 ``reg_clk`` cycles
-   * - ``core_rst_n``
-     - east, y = 30.924 um
-     - 4 ``core_clk`` cycles
-     - asserted from power-up with ``reg_rst_n``, released no earlier than
-       ``reg_rst_n``
+   * - layers
+     - in the abstract
+     - chip use inside the outline
+   * - M1 to M7
+     - obstructed over the whole die, signal pins on M4 and M5 at the edges
+     - none, signal wires end at the pins from outside the outline
+   * - M8, M9
+     - obstructed over the whole die, supply pins on the M9 straps
+     - the grid connection only, onto the M9 supply pins
+   * - V9 and Pad
+     - not in the abstract
+     - the bump connection onto the M9 straps
+   * - LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP
+     - obstructed over the whole die
+     - none
 
-Each clock must run while its reset is asserted. After power-up either reset may
-be used alone. The constraints bound the wire from each reset pin to the first
-stage of its synchronizer by one period of its own clock and do not time hold,
-so the chip needs no timed relation between a reset and its clock.
-
-``scan_en`` and ``scan_mode`` are held at 0 in functional mode and at 1 in shift
-mode, and the chip's test controller must set them well ahead of a shift or a
-capture. Chains 0 to 6 shift on ``core_clk`` and chain 7 on ``reg_clk``.
-
-Boundary conditions
--------------------
-
-The constraints assume the same driver and load at every port, because each
-neighbor drives the shared edge from a port register through a x4 buffer and
-loads it with one register input and about 20 um of wire. The port budgets are
-counted from the mean clock arrival at the block's registers.
-
-.. list-table::
-   :header-rows: 1
-
-   * - ports
-     - driver or load
-     - delay outside the block, max and min
-   * - every input
-     - driven by ``BUFx4_ASAP7_75t_R``
-     -
-   * - every output
-     - 4 fF
-     -
-   * - ``in_valid``, ``in_first``, ``in_last``, ``in_len``, ``in_tbl``,
-       ``in_data``
-     -
-     - 400 ps and 0 on ``core_clk``
-   * - ``in_ready``
-     -
-     - 400 ps and 0 on ``core_clk``
-   * - ``eg_valid``, ``eg_first``, ``eg_last``, ``eg_local``, ``eg_err``,
-       ``eg_data``, ``eg_resid``, ``eg_copy``
-     -
-     - 360 ps and 0 on ``core_clk``
-   * - ``eg_ready``
-     -
-     - 360 ps and 0 on ``core_clk``
-   * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``, ``cfg_ack``,
-       ``cfg_rdata``
-     -
-     - 5 ns and 0 on ``reg_clk``
-   * - ``scan_in``, ``scan_out``
-     -
-     - half the period and 0, on ``core_clk`` (chains 0 to 6) or ``reg_clk``
-       (chain 7)
-
-At the chip, the block's ports are timed with the timing models, which carry no
-driving cell and take the chip's own drivers and loads.
+The block needs no halo. Its cells stop at the core, 1.08 um inside the die edge
+on every side, and every grid shape lies at least 1.05 um inside it, so only the
+signal pins reach the edge.
 
 Power grid
 ----------
 
-The grid is built by ``flow/pdn.tcl`` on one supply pair, ``VDD`` and ``VSS``.
-Straps of the two nets alternate on each layer.
+The grid is built by ``flow/pdn.tcl`` on one supply pair, ``VDD`` and ``VSS``,
+and joins the chip on its M9 straps. Straps of the two nets alternate on every
+layer. Positions are strap centres from the lower left corner of an R0 copy.
 
 .. list-table::
    :header-rows: 1
@@ -305,61 +314,479 @@ Straps of the two nets alternate on each layer.
      - direction
      - width (um)
      - pitch of each net (um)
-     - role
+     - ``VSS`` straps
+     - ``VDD`` straps
    * - M1, M2
      - horizontal
      - 0.018
-     - cell rows
+     - one rail a row
+     - rails along the rows
      - rails along the rows
    * - M5
      - vertical
      - 0.12
-     - 5.4
-     - straps, also across the macros' M4 supply pins
+     - 5.4, with further straps across the macros' M4 supply pins
+     - 153
+     - 153
    * - M6
      - horizontal
      - 0.288
      - 10.8
-     - straps
+     - 13
+     - 13
    * - M7
      - vertical
      - 0.544
      - 10.8
-     - straps
+     - 50
+     - 50
    * - M8
      - horizontal
      - 1.6
      - 10.8
-     - straps
+     - 13, y = 3.080 to 132.680, from x = 3.808 to 535.080
+     - 12, y = 5.680 to 124.480, from x = 4.800 to 534.544
    * - M9
      - vertical
      - 1.6
      - 10.8
-     - straps and the block's supply pins
+     - 50, x = 5.080 to 534.280
+     - 49, x = 7.680 to 526.080
 
-The supply pins are the M9 straps themselves, 49 for ``VDD`` and 50 for ``VSS``,
-each running from y = 1.071 um to y = 135.009 um. The abstract closes every layer
-from M1 to M9 over the whole die, so the chip cannot run its own wires or straps
-across the block. It must feed the block from above, through V9 from the pad
-layer onto the M9 straps.
+The M8 and M9 straps are spaced 1.0 um edge to edge, so a ``VDD`` strap lies
+2.6 um from the ``VSS`` strap beside it. The supply pins are the M9 straps
+themselves, 50 for ``VSS`` (``USE GROUND``) and 49 for ``VDD`` (``USE POWER``),
+each running from y = 1.071 um to y = 135.009 um. For an MY copy every strap lies
+at 537.354 um less its R0 position.
 
-The chip's bumps feed the block directly. Each rail has a bump about every 50 um
-in both directions, in rows at y = 18, 68 and 118 um, staggered against the other
-rail's, and each bump lands at one point on the M9 strap under it. That gives 33
-feed points on ``VDD`` and 30 on ``VSS``, which the block's drop analysis takes as
-its sources (``[power]`` in ``signoff/bfe.toml``). The drop has not been measured
-yet. The specification's 3% on each rail is shared between the levels, since
-their drops add, so any drop that the chip counts above its bumps must come out
-of the same 3%.
+Bump feed
+~~~~~~~~~
+
+The chip feeds the block from its bumps, through V9 onto the M9 straps. The
+block's drop analysis takes its sources from ``[power]`` in
+``signoff/bfe.toml``, which stand for those bumps. Each rail has a bump every
+50 um in both directions, in rows at y = 18, 68 and 118 um, staggered by about
+25 um against the other rail's, and each bump lands at one point on the M9 strap
+of its rail nearest to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - strap x (um)
+     - feed points
+   * - ``VDD``
+     - 29.28, 72.48, 126.48, 169.68, 223.68, 277.68, 320.88, 374.88, 428.88,
+       472.08, 526.08
+     - 33
+   * - ``VSS``
+     - 48.28, 102.28, 145.48, 199.48, 253.48, 296.68, 350.68, 404.68, 447.88,
+       501.88
+     - 30
+
+A chip whose bumps are sparser than this, or which feeds the straps through a
+grid of its own, does not meet the conditions of the drop below. The drop is
+counted from the feed points, so any drop that the chip has above them adds to
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - limit
+   * - static IR drop on ``VSS``
+     - 2.00% (14.0 mV), at the lane 0 macro
+     - 3%
+   * - static IR drop on ``VDD``
+     - 1.54% (10.8 mV), at the lane 3 macro
+     - 3%
+   * - power at TT, mode ``func``, sign-off workload
+     - 99.7 mW, of which 91.4 mW is counted for the 10 macros
+     -
+
+These are figures of the sign-off run on the layout of run ``route-hold-cause``,
+and all three are estimates. The macro has a typical-corner Liberty view only,
+and its power is what that view and the specification's 6 mW a macro give, not a
+measured figure.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - position
+     - mode ``func``
+     - mode ``shift``
+     - pin capacitance at SS, TT and FF (fF)
+   * - ``core_clk``
+     - east, y = 31.116 um, M4
+     - 909 ps
+     - 10 ns
+     - 3.04, 3.22, 3.50
+   * - ``reg_clk``
+     - east, y = 118.860 um, M4
+     - 10 ns, asynchronous to ``core_clk``
+     - 10 ns
+     - 3.96, 4.14, 4.41
+
+``core_clk`` enters at the east end of the south band and its tree runs the
+length of the strip. ``reg_clk`` enters at the east end of the north band,
+beside the register block. Every register of the block samples on the rising
+edge.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The timing models carry the insertion delay of each clock from its pin to the
+block's clock sinks (``min_clock_tree_path`` and ``max_clock_tree_path``), as a
+table against the slew at the clock pin. The table below gives a rising edge at
+zero slew. The block's own figures were taken with the router's timer on the
+logical netlist, the corner's SPEF and the corner's functional constraints
+without driving cells. They are the earliest early and the latest late arrival
+at any register or macro clock pin, with the block's 5% derates, and they equal
+the model's figures scaled by 0.95 and 1.05 to within 0.005 ps at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - model, early and late (ps)
+     - model derated, early and late (ps)
+     - block, early and late (ps)
+     - mean register arrival (ps)
+   * - ``core_clk``
+     - SS
+     - 220.7, 436.3
+     - 209.6, 458.1
+     - 209.6, 458.1
+     - 390.2
+   * - ``core_clk``
+     - TT
+     - 176.3, 341.2
+     - 167.5, 358.3
+     - 167.5, 358.3
+     - 301.9
+   * - ``core_clk``
+     - FF
+     - 150.4, 288.3
+     - 142.9, 302.7
+     - 142.9, 302.7
+     - 251.5
+   * - ``reg_clk``
+     - SS
+     - 169.1, 188.8
+     - 160.6, 198.2
+     - 160.6, 198.2
+     - 180.5
+   * - ``reg_clk``
+     - TT
+     - 133.0, 145.3
+     - 126.3, 152.5
+     - 126.3, 152.5
+     - 139.4
+   * - ``reg_clk``
+     - FF
+     - 110.5, 120.3
+     - 104.9, 126.3
+     - 104.9, 126.3
+     - 115.7
+
+The early figure of ``core_clk`` is a macro clock pin, which the tree clocks
+ahead of the E2 and E4 registers on purpose (Specification, section Clocks and
+resets). The earliest register is clocked at 325.3 ps at SS, 251.3 ps at TT and
+209.4 ps at FF, derates included. The figures grow with the slew at the clock
+pin, for example the late ``core_clk`` figure at SS from 436.3 ps at zero slew to
+447.1 ps at 40 ps, and the chip takes them from the model's table at its own
+slew.
+
+The port budgets of the interface count from the mean clock arrival at the
+block's registers. This is the arrival midway between early and late at each
+register clock pin, averaged over the 15,991 ``core_clk`` and the 331
+``reg_clk`` registers, with macros and clock gates left out. The chip's tree must
+balance the block's clock pin so that this mean arrival, and not the early or
+the late figure, meets the clock at the neighbors' port registers. The SDC views
+name the register nearest the mean as the reference of every port delay,
+``g_pair[4].u_pair.e2_chunk[47]$_DFF_P_/CLK`` on ``core_clk`` and
+``u_regs.channel_wdata[24]$_DFF_P_/CLK`` on ``reg_clk``.
+
+On-chip variation and the macro
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models carry no on-chip variation on their delay arcs, which are the
+clock-to-output arcs and the clock tree paths. The chip must derate them by its
+own 5% (early 0.95, late 1.05), as it derates its cells. Their setup and hold
+arcs already hold the block's 5% derates. Some timers, the router's among them,
+do not derate a model's clock tree path (Timing models against the routed block,
+section Insertion delay), which is why the table gives the derated figures too.
+
+The macro has a typical-corner Liberty view only. The block's timing scales its
+delays and checks to each corner by the derates of the specification
+(Specification, section Macro derates), so every figure on a path that touches a
+macro is an estimate. Those paths lie inside the block, from the E2 registers to
+the macro inputs and from the macro's read data to the E4 registers. No port arc
+of the models passes a macro, because every port begins or ends at a register or
+a clock gate, and the clock tree paths to the macro clock pins hold no macro
+delay. The models' minimum period of ``core_clk`` (829.7 ps at SS, 589.3 ps at TT
+and 485.5 ps at FF) rests on the internal paths and is an estimate.
+
+Resets
+------
+
+Both resets are asynchronous active-low pins, each synchronized inside the block
+by two registers on its own clock and then used synchronously (Interface,
+section Resets). A reset takes effect 2 to 3 cycles of its clock after the pin
+falls and ends 2 to 3 cycles after it rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - position
+     - synchronizer
+     - minimum length
+     - at power-up
+   * - ``reg_rst_n``
+     - east, y = 118.668 um
+     - ``u_reg_reset_sync`` on ``reg_clk``
+     - 4 ``reg_clk`` cycles
+     - asserted from power-up and held for at least 4 ``reg_clk`` cycles
+   * - ``core_rst_n``
+     - east, y = 30.924 um
+     - ``u_core_reset_sync`` on ``core_clk``
+     - 4 ``core_clk`` cycles
+     - asserted from power-up with ``reg_rst_n`` and released no earlier than
+       ``reg_rst_n``
+
+The chip must guarantee the following:
+
+- each clock runs while its reset is asserted
+- the power-up order above, so that the register reset has acted before the core
+  leaves reset
+- ``reg_clk`` at its 10 ns, since the core's quiet period of 63 cycles after a
+  core reset relies on it
+- ``scan_mode`` low in functional mode, since it holds both synchronized resets
+  inactive
+
+After power-up either reset may be used alone. The constraints bound the wire
+from each reset pin to the first stage of its synchronizer by one period of its
+own clock and do not time hold, so the chip needs no timed relation between a
+reset pin and its clock. The models carry that bound as a setup arc on each reset
+pin, with no hold arc.
+
+Scan
+----
+
+Every register is a scan register (``SDFH``), stitched into 8 chains that start
+and end on the east edge. The chain lengths are those of ``scan_chains.csv`` of
+run ``route-hold-cause``, and the logical netlist holds the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - registers
+     - ``scan_in`` at y (um)
+     - ``scan_out`` at y (um)
+   * - 0
+     - ``core_clk``
+     - 2,285
+     - 30.348
+     - 30.156
+   * - 1
+     - ``core_clk``
+     - 2,285
+     - 29.964
+     - 29.772
+   * - 2
+     - ``core_clk``
+     - 2,285
+     - 29.580
+     - 29.388
+   * - 3
+     - ``core_clk``
+     - 2,285
+     - 29.196
+     - 29.004
+   * - 4
+     - ``core_clk``
+     - 2,285
+     - 28.812
+     - 28.620
+   * - 5
+     - ``core_clk``
+     - 2,285
+     - 28.428
+     - 28.236
+   * - 6
+     - ``core_clk``
+     - 2,281
+     - 28.044
+     - 27.852
+   * - 7
+     - ``reg_clk``
+     - 331
+     - 118.476
+     - 118.284
+
+``SDFH`` has a ``QN`` output only, so every register inverts the bit that it
+passes on, and placement repair added inverters on some hops as well. Traced
+through the logical netlist, every chain has an odd number of inversions, so a
+bit shifted in at ``scan_in`` leaves ``scan_out`` inverted after as many shift
+cycles as the chain has registers. The polarity of each register along a chain
+must be taken from the netlist.
+
+A shift runs with ``scan_mode`` high, which holds both synchronized resets
+inactive, ``scan_en`` high, which opens every clock gate through its test enable
+and selects the scan inputs, and both clocks at the 10 ns shift period.
+``scan_en`` and ``scan_mode`` must change only while both clocks run at the shift
+period, so that a change has at least one shift period (9,999 ps, eleven
+``core_clk`` periods) before the next clock edge that samples it. The layout
+sized the enables' trees for that time and not for the 909 ps clock, so a
+capture at speed, with a ``core_clk`` edge one functional period after the fall
+of ``scan_en``, is not supported. Mode ``shift`` times ``scan_en`` as an input on
+both clocks with half the shift period on the tester's side, and both modes give
+the scan ports half the period on each side.
+
+No ATPG patterns are delivered, and no fault coverage has been measured.
+
+Constraints
+-----------
+
+The block is constrained in two modes. Both source ``constraints/common.sdc``,
+which sets the clocks, the derates, the boundary conditions and the port budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - file
+     - periods
+     - test pins
+   * - ``func``
+     - ``constraints/func.sdc``
+     - ``core_clk`` 909 ps, ``reg_clk`` 10 ns
+     - ``scan_en`` and ``scan_mode`` held at 0
+   * - ``shift``
+     - ``constraints/shift.sdc``
+     - both 10 ns
+     - ``scan_mode`` held at 1, ``scan_en`` timed as an input
+
+Both clocks have 27 ps of setup and 8 ps of hold uncertainty. Every cell takes
+the 5% on-chip variation (early 0.95, late 1.05) except the macro, whose derates
+from the specification have it folded in. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives
+4 fF, because each neighbor drives the edge from a port register through a x4
+buffer and loads it with one register input and about 20 um of wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - delay outside the block, max and min
+   * - ``in_valid``, ``in_first``, ``in_last``, ``in_len``, ``in_tbl``,
+       ``in_data`` and ``in_ready``
+     - ``core_clk``
+     - 400 ps and 0
+   * - ``eg_valid``, ``eg_first``, ``eg_last``, ``eg_local``, ``eg_err``,
+       ``eg_data``, ``eg_resid``, ``eg_copy`` and ``eg_ready``
+     - ``core_clk``
+     - 360 ps and 0
+   * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``, ``cfg_ack`` and
+       ``cfg_rdata``
+     - ``reg_clk``
+     - 5 ns and 0
+   * - ``scan_in[0:6]``, ``scan_out[0:6]``
+     - ``core_clk``
+     - half the period and 0
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``reg_clk``
+     - half the period and 0
+   * - ``scan_en``, mode ``shift`` only
+     - both
+     - half the period and 0
+
+The budgets of the functional ports are absolute, so they are the same in both
+modes.
+
+Exceptions
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - modes
+     - reason
+   * - ``set_case_analysis 0`` on ``scan_en`` and ``scan_mode``
+     - ``func``
+     - functional mode holds both test pins low
+   * - ``set_case_analysis 1`` on ``scan_mode``
+     - ``shift``
+     - test mode holds both synchronized resets inactive. ``scan_en`` is left
+       free so that its tree to every scan register and clock gate is timed at
+       the shift period
+   * - ``set_max_delay -ignore_clock_latency`` of one ``core_clk`` period from
+       ``reg_clk`` to ``core_clk`` and from ``core_clk`` to ``reg_clk``
+     - both
+     - the command channel is the only crossing. Its request and acknowledge
+       pass through ``bfe_sync``, and its payload is held by its owner while the
+       handshake is busy, so one core period bounds the skew between a payload
+       and its request
+   * - ``set_false_path -hold`` between the two clocks, both ways
+     - both
+     - hold between asynchronous clocks means nothing
+   * - ``set_max_delay -ignore_clock_latency`` of one period of its own clock
+       from ``core_rst_n`` and from ``reg_rst_n``, with an input delay of 0 on
+       that clock
+     - both
+     - each reset pin reaches only the first stage of its ``bfe_reset_sync``.
+       The input delay only gives the bound a start
+   * - ``set_false_path -hold`` from ``core_rst_n`` and ``reg_rst_n``
+     - both
+     - the reset pins are asynchronous
+
+Neither mode has a multicycle path. The layout flow reads
+``constraints/flow.sdc`` instead, which leaves both test pins free, gives them a
+multicycle of 11 ``core_clk`` periods for setup (10 for hold) and bounds their
+paths into ``reg_clk`` registers by the same 11 periods. Those lines size the
+enables' trees for slew and appear in no SDC view. The scan testbench asserts
+the rule on the enables that they rest on.
+
+SDC views
+~~~~~~~~~
+
+``bfe_func.sdc`` and ``bfe_shift.sdc`` are ``constraints/func.sdc`` and
+``constraints/shift.sdc`` with every file that they source, flattened by
+``flow/write_sdc.tcl`` on ``6_final.odb`` as the timer holds them after reading.
+The head of each lists the files. The port delays are resolved, each naming the
+reference register of its clock given under Insertion delay.
+
+One SDC serves every corner, so the views are written without a corner role and
+carry the layout flow's macro derates. These are the slow corner's figures with
+the fast corner's hold check (late delay 1.84, early delay 0.90, setup check
+1.84, hold check 1.10). A chip that times the flat block at one corner must set
+that corner's macro derates from the specification in their place, because the
+early delay of 0.90 is optimistic for hold from the macro's read data at FF,
+where the specification takes 0.60.
+
+The driving cells of the SDC views name the SS library
+(``asap7sc7p5t_INVBUF_RVT_SS_nldm_211120``), so a session with only the TT or FF
+libraries loaded stops at them, and must drop or rewrite those 332 lines.
 
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views`` from the final
-database, ``6_final.odb`` with its DEF and GDS, and builds that database first if
-it is missing. ``VIEWS_ODB`` names another stage's database, and the rules then
-take the clock tree and wires that the stage has. Each script runs in the router's
-Tcl shell in a session of its own.
+``make views`` writes the hand-off views into ``build/views`` from
+``6_final.odb`` of run ``route-hold-cause`` with its DEF and GDS (rules in
+``tools/views.mk``). The abstract, the three timing models and the pin table are
+also kept in ``views/``, and the sign-off's rebuilt check holds them equal to the
+built ones. The other views are handed over from ``build/views`` and are not
+kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -370,17 +797,25 @@ Tcl shell in a session of its own.
      - content
    * - layout
      - ``bfe.gds``
-     - copy of the flow's merged GDS
-     - the whole block, standard cells and macros included
+     - a copy of the flow's merged GDS
+     - the whole block with its standard cells. The 10 macros are instances of an
+       empty ``fakeram7_256x256`` cell, which the chip must fill from the
+       macro's own layout
    * - abstract
      - ``bfe.lef``
      - ``flow/write_views.tcl``
-     - outline, signal pins on M4 and M5, supply pins on M9, every layer in use
-       obstructed over the die
-   * - netlist
+     - outline, 3,205 signal pins, the supply pins on M9 and the obstructions
+       under Keep-outs
+   * - logical netlist
      - ``bfe.v``
-     - ``flow/write_netlist.tcl``
-     - the layout's netlist without taps, fillers and decaps
+     - ``flow/write_netlists.tcl``
+     - 54,791 instances with the 10 macros, without taps, fillers and decaps, for
+       simulation, timing and equivalence at the chip
+   * - physical netlist
+     - ``bfe_physical.v``
+     - ``flow/write_netlists.tcl``
+     - 199,101 instances with taps, fillers and decaps, and the ``VDD`` and
+       ``VSS`` connections, for LVS and power analysis at the chip
    * - parasitics
      - ``bfe_slow.spef``, ``bfe_fast.spef``
      - ``flow/write_spef.tcl``
@@ -388,7 +823,8 @@ Tcl shell in a session of its own.
    * - timing models
      - ``bfe_ss.lib``, ``bfe_tt.lib``, ``bfe_ff.lib``
      - ``flow/write_timing_model.tcl``
-     - one cell ``bfe`` for each corner, in functional mode
+     - one cell ``bfe`` at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C), in functional mode
    * - constraints
      - ``bfe_func.sdc``, ``bfe_shift.sdc``
      - ``flow/write_sdc.tcl``
@@ -398,30 +834,18 @@ Tcl shell in a session of its own.
      - ``flow/pin_table.py``
      - every signal pin in the pin order, from the DEF
 
-The netlist leaves out the taps, fillers and decaps, because they carry no logic
-and no timing arcs. It serves simulation, timing and equivalence at the chip,
-and the chip's LVS takes the block from its GDS.
-
-The platform's RC rules hold a single model, so ``bfe_slow.spef`` and
-``bfe_fast.spef`` carry the same wires. The typical model reads the slow file.
-
-Each constraints file is ``constraints/func.sdc`` or ``constraints/shift.sdc`` with
-everything that it sources (``common.sdc``, ``clocks.sdc``, ``derates.sdc``,
-``boundary.sdc``, ``ingress.sdc``, ``egress.sdc``, ``register_port.sdc``,
-``test_ports.sdc``, ``crossings.sdc`` and the sign-off command's SDC procedures), as the
-timer holds them after reading. Its head lists the files. The port delays of those procedures
-are resolved: on a database with a clock tree, each port delay names as its
-reference the register clock pin nearest the mean clock arrival at both corners,
-and before the tree it names the clock alone.
+Both netlists are written in one session on the same database. The platform's
+RC rules hold a single model, so ``bfe_slow.spef`` and ``bfe_fast.spef`` carry
+the same wires, and the TT model reads the slow file.
 
 Timing models
 ~~~~~~~~~~~~~
 
 Each model is written at one corner in a session with only that corner's Liberty
-loaded, since with several loaded every model would take the slow corner's
-clock-to-output. The models are written from the functional constraints without
-their ``set_driving_cell`` lines, because the model would otherwise count the
-driver of the clock pin into every arc.
+loaded, from the functional constraints flattened with that corner's macro
+derates (``slow`` at SS, ``typical`` at TT, ``fast`` at FF) and without their
+``set_driving_cell`` lines, since the model would otherwise count the driver of
+the clock pin into every arc.
 
 .. list-table::
    :header-rows: 1
@@ -434,54 +858,31 @@ driver of the clock pin into every arc.
    * - ``core_rst_n``, ``reg_rst_n``
      - setup only, since hold is not timed
    * - every output
-     - clock-to-output from the rising edge of its clock pin, late and early
+     - clock-to-output from the rising edge of its clock pin, early and late
    * - ``core_clk``, ``reg_clk``
      - insertion delay, minimum period and minimum pulse width
    * - ``cfg_addr[1:0]``, ``scan_en``, ``scan_mode``
      - none, as the block ignores the first two and functional mode holds the
        others at 0
 
-The models leave out the clock uncertainty, which the chip adds itself. In an SS
-model built from the placed database, the setup of ``in_data[0]`` was 108.1 ps,
-and a report of the same path in the same session gave 135.1 ps with the 27 ps
-uncertainty. The 5% on-chip variation and the macro's 10% derate are in the
-models. Exceptions between the two clocks are left out, since they reach no port.
-No model is written for shift mode.
+The models leave out the clock uncertainty, which the chip adds itself, and the
+exceptions between the two clocks, which reach no port. No model is written for
+mode ``shift``.
 
-Status
-------
+Known limits
+------------
 
-Every view in the table was built with ``make views`` from ``6_final.odb`` of run
-``route-held-sync``, which holds 59,783 cells besides taps and fill. The abstract
-LEF, the three timing models and the pin table are kept in ``views/`` and held by
-the sign-off command's rebuilt check to the ones the views step builds. The
-netlist, SPEF, SDC and GDS are built and handed over, and not kept in the
-repository.
-
-.. list-table::
-   :header-rows: 1
-
-   * - view
-     - built from
-   * - ``bfe.lef``, ``bfe_pins.csv``
-     - ``6_final.odb`` and its DEF
-   * - ``bfe.v``
-     - ``6_final.odb``, without taps and fill
-   * - ``bfe_ss.lib``, ``bfe_tt.lib``, ``bfe_ff.lib``
-     - ``6_final.odb`` with the extracted wires of each corner, one session a
-       corner
-   * - ``bfe_func.sdc``, ``bfe_shift.sdc``
-     - the constraints of each mode, port delays resolved against the routed
-       clock tree
-   * - ``bfe_slow.spef``, ``bfe_fast.spef``
-     - ``6_final.odb``
-   * - ``bfe.gds``
-     - the merged GDS of the final stage
-
-Estimates
----------
-
-The macro's Liberty view is typical only, and the block's timing derates it by
-10% at every corner. Every timing figure that rests on it is an estimate,
-including the models' minimum period of ``core_clk``. The port arcs begin or end
-at registers, not at a macro.
+- Timing through the macro is an estimate at every corner, and so are the power
+  and the IR drop, since the macro has a typical view only.
+- The flat timing of four copies at the chip, with the chip's own tree, drivers
+  and derates, was not run.
+- The comparison of the models with the block's own timing (Timing models
+  against the routed block) was made on run ``route-held-sync``. For run
+  ``route-hold-cause`` only the insertion delays above were compared, and the
+  port arcs were not.
+- The sign-off run on the layout of run ``route-hold-cause`` did not sign the
+  block off. Hold at FF misses at the scan inputs of 3 registers, by 2.5 ps at
+  most, in both modes, and the crossing check finds the two reset pins unlisted
+  in mode ``shift``.
+- The GDS holds no layout for the macros.
+- The kit has no antenna rules, so no antenna check was made.
