@@ -231,7 +231,7 @@ views after RTL freeze.
        the tree's repair took 5,429 buffers for scan hops.
      - Each half of a chain runs through one gate's registers at a time, with
        the chain ends kept at the east edge.
-     - runs ``route-hold-cause`` (77 buffers on such hops), ``make
+     - runs ``route-hold-cause`` (80 buffers on such hops), ``make
        check-floorplan`` and ``make scan-check`` on the routed layout
    * - L-2
      - serious
@@ -269,7 +269,7 @@ views after RTL freeze.
      - The tree places the egress and ingress gated branches anywhere within
        about 15 ps of the mean register arrival, from which the port budgets
        count with 0 ps of hold. The bits of the late or early side take a hold
-       buffer each (317 on ``eg_*``, about 280 on ``in_*`` in run
+       buffer each (203 on ``eg_*``, about 280 on ``in_*`` in run
        ``route-hold-cause``).
      - Not fixed. Three attempts to set the branches against the mean moved
        the misses onto the E5-to-skid and skid-to-E6 paths, which have no logic

@@ -12,7 +12,7 @@ units, pipeline, clocking, floorplan, cells and the budgets that size them.
 
 The block is one flat hardened level in the ASAP7 kit, closed on the
 yield-approved cell list at 1.1 GHz, with ten ``fakeram7_256x256`` macros and
-54,781 cells once routed (see Sizes).
+54,671 cells once routed (see Sizes).
 
 Units
 -----
@@ -255,8 +255,8 @@ below are those of the first synthesis and placement at 10 lanes (run
      - north, macro and south bands from the cell area that each holds
 
 The plan started from about 50,000 placed cells. The routed block at 10 lanes
-holds 54,781 cells besides taps, fill and the macros (run ``route-hold-cause``),
-50,568 of them after placement repair. They come from these steps:
+holds 54,671 cells besides taps, fill and the macros (run ``route-hold-cause``),
+50,868 of them after placement repair. They come from these steps:
 
 .. list-table::
    :header-rows: 1
@@ -273,12 +273,12 @@ holds 54,781 cells besides taps, fill and the macros (run ``route-hold-cause``),
    * - clock tree
      - 846
    * - hold buffers
-     - 2,639
+     - 2,529
    * - total
-     - 54,781
+     - 54,671
 
 Of the hold buffers, 2,203 serve functional paths (most of them the ingress
-inputs and the pairs' E3-to-E4 chunk delay), 317 the egress outputs and 119 scan
+inputs and the pairs' E3-to-E4 chunk delay), 203 the egress outputs and 123 scan
 hops, ports and clock-gate enables. ``flow/final.tcl`` reports the origins by the
 names that each step gives its cells.
    * - lane channel

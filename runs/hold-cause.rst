@@ -4,7 +4,7 @@ Hold buffers at their cause
 The layout of run ``route-held-sync`` held 59,783 cells besides taps and fill,
 8,140 of them hold buffers. This record follows them to their causes, at
 10 lanes on the frozen outline, and ends with run ``route-hold-cause``, the
-layout of commit d07f4b6. Trials ran in folders of their own from the same
+layout of commit cfe8594. Trials ran in folders of their own from the same
 synthesized netlist (constraints of commit b6c1049, 39,485 cells), four
 threads each; the runs named in the table below are those trials.
 
@@ -179,7 +179,7 @@ gated branches decides which side pays.
 Results
 -------
 
-Run ``route-hold-cause``, the layout of commit d07f4b6, at eight threads:
+Run ``route-hold-cause``, the layout of commit cfe8594, at eight threads:
 
 .. list-table::
    :header-rows: 1
@@ -201,13 +201,13 @@ Run ``route-hold-cause``, the layout of commit d07f4b6, at eight threads:
      - 846
    * - hold buffers
      - 8,140
-     - 2,639
+     - 2,529
    * - of them on scan hops between gates
      - 5,429
      - 77
    * - on the ``eg_*`` outputs
      - 1,237
-     - 317
+     - 203
    * - on other functional paths
      - 1,422
      - 2,203
@@ -216,10 +216,10 @@ Run ``route-hold-cause``, the layout of commit d07f4b6, at eight threads:
      - 42
    * - cells, routed (taps and fill aside)
      - 59,783
-     - 54,781
+     - 54,671
    * - cells after placement repair
      - 50,568
-     - 50,568
+     - 50,868
    * - gcell edges over capacity after global route repair
      - 2
      - 388
@@ -228,22 +228,32 @@ Run ``route-hold-cause``, the layout of commit d07f4b6, at eight threads:
      - 0
    * - setup / hold at FF, flow's extraction
      - +57.8 / +9.7 ps
-     - +7.9 / +3.7 ps
+     - +9.5 / +2.2 ps
 
 The hold buffers are counted by ``report_hold_buffers`` on each final layout.
 Of the 2,203 on functional paths, the tree's repair took most: the 256
 ``in_data`` inputs into the E1 register (the ingress branch late), 252 E3-to-E4
-chunk delays of the pairs, and 104 skid-to-E6 paths. The 317 on the egress
-outputs came from the ECO, where the extracted ``eg_*`` hold fell to 4.5 ps
-against 9.7 ps on the placement estimate.
+chunk delays of the pairs, and 104 skid-to-E6 paths. Most of the 203 on the
+egress outputs came from the ECO, which judges hold on an extraction that gives
+the vias their resistance (``flow/extract_vias.tcl``): there the worst hold was
+-7.0 ps at FF, against +9.7 ps for the ``eg_*`` outputs on the placement
+estimate.
 
 Lines from the reports of ``route-hold-cause``::
 
   4_cts_hold_classes.rpt   scan_between_gates  49  -33.3
                            worst eg_* output hold at the fast corner: 9.7 ps
   5_1_grt_hold_classes.rpt functional  38  -20.9
-  [INFO FLW-0973] Routed layout: 0 clock groups miss setup, hold worst -3.1 ps.
-  [INFO RSZ-0032] Inserted 302 hold buffers.
+  [INFO FLW-0973] Routed layout: 0 clock groups miss setup, hold worst -7.0 ps.
+  [INFO RSZ-0032] Inserted 192 hold buffers.
+
+A first layout of the same scripts, ``route-eco-extraction``, repaired routed
+hold on the router's own extraction, which gives vias no resistance. Its
+sign-off run (``signoff-eco-extraction``) found 3 scan hops between clock gates
+under hold at FF, worst -2.5 ps, where the flow had read +3.7 ps; the same
+layout extracted by ``flow/extract_vias.tcl`` gave the three misses to 0.01 ps.
+That run also found the reset pins' crossings in shift mode unlisted, since the
+scan enable is now free there (``signoff/bfe.toml`` lists them).
 
 Failed or unchecked
 -------------------
@@ -253,9 +263,9 @@ Failed or unchecked
   the egress registers and the south ends of the scan runs stand. Detailed
   routing closed them with no violation. The trials on the older floorplan
   left 2.
-* The flow's setup slack fell from +57.8 to +7.9 ps; the sign-off figures are
+* The flow's setup slack fell from +57.8 to +9.5 ps; the sign-off figures are
   in the sign-off record. The trials at the same scripts gave +74.0 ps, so the
   figure moves by tens of ps with the tree.
 * The egress and ingress branches are not set against the mean (three
-  attempts above); 317 egress and about 260 ingress bits keep hold buffers.
+  attempts above); 203 egress and about 280 ingress bits keep hold buffers.
 * One run of each trial. Runs at four and eight threads gave the same tree.

@@ -9,3 +9,13 @@ route-10-lanes,6a672dd,10,GDS,26.5,0,10.2,2 edges with free tracks,0,9641,61456,
 signoff-10-lanes,6a672dd,10,sign-off,30.7,0,9.9,,0,9641,61456,SIGNOFF FAIL on structure crossings faults and record only; IR drop 2.00%; layout of route-10-lanes
 route-held-sync,f072518,10,GDS,57.8,0,9.7,2 edges by one track after repair,0,9462,59783,reset synchronizers held beside their pins; 3 odd gaps closed by the three-site tap; flow figures
 signoff-bfe,4b35f93,10,sign-off,66.9,0,10.1,,0,9462,59783,SIGNOFF PASS; IR drop 2.00%; layout of route-held-sync
+cts-derates,b6c1049,10,routed,42.5,0,6.8,137 edges after repair,0,9661,62093,derived macro derates and timed scan enable; chains by location; hold repaired on the global routes
+cts-max-skew,b6c1049,10,global route,19.1,0,10.2,142 edges after repair,,9997,66091,tree skew bound to 15 ps; 8484 hold buffers at global route; not taken
+scan-gate,ba6d8e3,10,global route,22.9,0,10.7,55 edges after repair,,9292,57771,chains by clock gate; scan hops under the margin at the tree 2608 to 35
+hold-missed-only,ba6d8e3,10,global route,45.2,0,6.3,1 edge after repair,,9071,55312,hold repair of missed endpoints only
+grt-hold-m4,ba6d8e3,10,routed,84.2,0,10.3,310 edges after repair,0,9014,54816,hold at global route on the placement estimate; clock routed from M4; 1339 hold buffers in the ECO
+grt-hold-m5,ba6d8e3,10,routed,74.0,0,5.4,2 edges after repair,0,8923,53539,the same with the clock on M5 to M7; older floorplan
+hold-margin-15,ba6d8e3,10,routed,35.5,0,5.2,90 edges after repair,0,8962,54066,15 ps hold margin at the tree and global route; not taken
+port-clocks-b,55b0f2e,10,routed,56.1,0,6.2,2 edges after repair,0,9202,56165,egress and ingress gates retapped against the mean; 1400 endpoints under the margin at the tree; reverted
+route-eco-extraction,d07f4b6,10,GDS,7.9,0,3.7,388 edges after repair,0,9036,54781,ECO on the router's own extraction; layout of the sign-off run signoff-eco-extraction; flow figures
+signoff-eco-extraction,d8a4537,10,sign-off,20.9,0,-2.5,,0,9036,54781,SIGNOFF FAIL on hold at FF (3 scan hops by up to 2.5 ps) and the reset crossings in shift; faults and record not current
