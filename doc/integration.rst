@@ -32,7 +32,7 @@ Outline
      - 10 ``fakeram7_256x256`` (33.25 um x 84.00 um) in one row from y = 32.400 um
        to 116.400 um
    * - standard cells
-     - 54,781 besides taps, fillers and decaps
+     - 54,671 besides taps, fillers and decaps
 
 The abstract gives the size with no ``ORIGIN`` statement, so its origin is the
 lower left corner of the die, as in the DEF.
@@ -460,22 +460,22 @@ the model's figures scaled by 0.95 and 1.05 to within 0.005 ps at every corner.
      - mean register arrival (ps)
    * - ``core_clk``
      - SS
-     - 220.7, 436.3
-     - 209.6, 458.1
-     - 209.6, 458.1
-     - 390.2
+     - 220.6, 435.5
+     - 209.5, 457.3
+     - 209.5, 457.3
+     - 389.5
    * - ``core_clk``
      - TT
-     - 176.3, 341.2
-     - 167.5, 358.3
-     - 167.5, 358.3
-     - 301.9
+     - 176.2, 341.5
+     - 167.4, 358.6
+     - 167.4, 358.6
+     - 301.2
    * - ``core_clk``
      - FF
-     - 150.4, 288.3
-     - 142.9, 302.7
-     - 142.9, 302.7
-     - 251.5
+     - 150.3, 288.5
+     - 142.8, 302.9
+     - 142.8, 302.9
+     - 250.8
    * - ``reg_clk``
      - SS
      - 169.1, 188.8
@@ -497,10 +497,10 @@ the model's figures scaled by 0.95 and 1.05 to within 0.005 ps at every corner.
 
 The early figure of ``core_clk`` is a macro clock pin, which the tree clocks
 ahead of the E2 and E4 registers on purpose (Specification, section Clocks and
-resets). The earliest register is clocked at 325.3 ps at SS, 251.3 ps at TT and
-209.4 ps at FF, derates included. The figures grow with the slew at the clock
-pin, for example the late ``core_clk`` figure at SS from 436.3 ps at zero slew to
-447.1 ps at 40 ps, and the chip takes them from the model's table at its own
+resets). The earliest register is clocked at 324.3 ps at SS, 250.3 ps at TT and
+208.4 ps at FF, derates included. The figures grow with the slew at the clock
+pin, for example the late ``core_clk`` figure at SS from 435.5 ps at zero slew to
+446.3 ps at 40 ps, and the chip takes them from the model's table at its own
 slew.
 
 The port budgets of the interface count from the mean clock arrival at the
@@ -509,9 +509,10 @@ register clock pin, averaged over the 15,991 ``core_clk`` and the 331
 ``reg_clk`` registers, with macros and clock gates left out. The chip's tree must
 balance the block's clock pin so that this mean arrival, and not the early or
 the late figure, meets the clock at the neighbors' port registers. The SDC views
-name the register nearest the mean as the reference of every port delay,
+name one register near the mean as the reference of every port delay,
 ``g_pair[4].u_pair.e2_chunk[47]$_DFF_P_/CLK`` on ``core_clk`` and
-``u_regs.channel_wdata[24]$_DFF_P_/CLK`` on ``reg_clk``.
+``u_regs.channel_wdata[24]$_DFF_P_/CLK`` on ``reg_clk``. Its own arrival lies
+within 1.2 ps of the mean at every corner.
 
 On-chip variation and the macro
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -530,8 +531,8 @@ macro is an estimate. Those paths lie inside the block, from the E2 registers to
 the macro inputs and from the macro's read data to the E4 registers. No port arc
 of the models passes a macro, because every port begins or ends at a register or
 a clock gate, and the clock tree paths to the macro clock pins hold no macro
-delay. The models' minimum period of ``core_clk`` (829.7 ps at SS, 589.3 ps at TT
-and 485.5 ps at FF) rests on the internal paths and is an estimate.
+delay. The models' minimum period of ``core_clk`` (826.5 ps at SS, 596.1 ps at TT
+and 498.7 ps at FF) rests on the internal paths and is an estimate.
 
 Resets
 ------
@@ -784,8 +785,8 @@ Views
 ``make views`` writes the hand-off views into ``build/views`` from
 ``6_final.odb`` of run ``route-hold-cause`` with its DEF and GDS (rules in
 ``tools/views.mk``). The abstract, the three timing models and the pin table are
-also kept in ``views/``, and the sign-off's rebuilt check holds them equal to the
-built ones. The other views are handed over from ``build/views`` and are not
+also kept in ``views/``, and the sign-off compares them with the built ones
+(see Sign-off). The other views are handed over from ``build/views`` and are not
 kept in the repository.
 
 .. list-table::
@@ -809,12 +810,12 @@ kept in the repository.
    * - logical netlist
      - ``bfe.v``
      - ``flow/write_netlists.tcl``
-     - 54,791 instances with the 10 macros, without taps, fillers and decaps, for
+     - 54,681 instances with the 10 macros, without taps, fillers and decaps, for
        simulation, timing and equivalence at the chip
    * - physical netlist
      - ``bfe_physical.v``
      - ``flow/write_netlists.tcl``
-     - 199,101 instances with taps, fillers and decaps, and the ``VDD`` and
+     - 199,005 instances with taps, fillers and decaps, and the ``VDD`` and
        ``VSS`` connections, for LVS and power analysis at the chip
    * - parasitics
      - ``bfe_slow.spef``, ``bfe_fast.spef``
@@ -869,6 +870,59 @@ The models leave out the clock uncertainty, which the chip adds itself, and the
 exceptions between the two clocks, which reach no port. No model is written for
 mode ``shift``.
 
+The models of run ``route-hold-cause`` were compared with the block's own timing
+by ``make compare-timing-model``, at 14 pins and 28 arcs a corner. With the
+chip's 5% derates applied to the models, all 28 arcs agree with the block within
+the 2 ps tolerance at every corner. The largest difference is 0.70 ps at SS,
+0.33 ps at TT and 0.50 ps at FF, on a clock-to-output arc each time. The method
+and pins, and the record of the earlier comparison on run ``route-held-sync``,
+are given in Timing models against the routed block (sections Method and
+Result).
+
+Sign-off
+--------
+
+The sign-off run on the layout of run ``route-hold-cause`` passed every timing,
+crossing, IR, DRC and LVS check. Its slacks in mode ``func`` are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup (ps)
+     - hold (ps)
+     - worst hold path
+   * - SS
+     - +22.9
+     - +20.8
+     - macro read data into an E4 register of lane 7
+   * - TT
+     - +164.5
+     - +19.8
+     - scan hop between two E4 registers of lane 4
+   * - FF
+     - +239.2
+     - +6.0
+     - scan hop from an E5 register of lane 3 to one of lane 2
+
+The worst setup path runs from ``in_tbl[2]`` to a ``u_ingress.packet_local``
+register at every corner. Mode ``shift`` has the same hold slacks and at least
+3.73 ns of setup slack, the least on ``scan_en`` at SS. The hold slack at SS
+passes through a macro and is an estimate (see On-chip variation and the macro).
+The IR drop and power of the run are given under Bump feed.
+
+The crossing check found no unlisted crossing in either mode. In mode ``shift``
+the scan enable is free, so the reset pins reach the first stages of their
+synchronizers through the scan registers' functional inputs. These crossings
+have their own ``[[crossing]]`` entry for that mode in ``signoff/bfe.toml``.
+
+The run failed one check, the comparison of the views kept in ``views/`` with
+those built from the layout. The abstract and the pin table were equal. The three
+timing models kept at the time were still those of an earlier layout and
+differed. They have since been replaced by the models of run
+``route-hold-cause``, which are byte for byte equal to the built ones, but no
+sign-off run has repeated the check on them.
+
 Known limits
 ------------
 
@@ -876,13 +930,14 @@ Known limits
   and the IR drop, since the macro has a typical view only.
 - The flat timing of four copies at the chip, with the chip's own tree, drivers
   and derates, was not run.
-- The comparison of the models with the block's own timing (Timing models
-  against the routed block) was made on run ``route-held-sync``. For run
-  ``route-hold-cause`` only the insertion delays above were compared, and the
-  port arcs were not.
-- The sign-off run on the layout of run ``route-hold-cause`` did not sign the
-  block off. Hold at FF misses at the scan inputs of 3 registers, by 2.5 ps at
-  most, in both modes, and the crossing check finds the two reset pins unlisted
-  in mode ``shift``.
+- The models were compared with the block at 28 arcs a corner only, at zero
+  slew and the block's own 4 fF load. The other bus bits, the other ports, the
+  reset setup arcs, the minimum period and pulse width and the pin capacitances
+  were not compared (Timing models against the routed block, section Not
+  compared).
+- The DRC deck ran on 152 of the die's 756 windows, and 114,821 markers in 12
+  rules that stock blocks break too were not judged.
+- The kit has no LVS deck. LVS traced the metal and vias of the GDS to the
+  cells' pins and extracted no device.
 - The GDS holds no layout for the macros.
 - The kit has no antenna rules, so no antenna check was made.
