@@ -62,6 +62,25 @@ The fast corner's hold check keeps 10%, so the macro input hold at FF does not
 move. The read-data hold at FF falls by 65 ps, as the macro's clock-to-output
 falls from 0.90 to 0.60 of its typical figure, and keeps 50 ps.
 
+On the signed-off layout
+------------------------
+
+``make paths`` on the layout of run ``route-hold-cause`` with the sign-off
+run's own parasitics (ps; macro figures are estimates)::
+
+  func  SS  read, setup            +359.8   rd_out[236] -> e4_word[236]   (pair 0, lane 1)
+  func  SS  write, setup           +159.3   u_egress.advance -> addr_in[0] (pair 2, lane 1)
+  func  SS  macro inputs, hold      +76.6   e2_chunk[196] -> wd_in[196]    (pair 4, lane 0)
+  func  SS  read data, hold         +20.8   rd_out[11] -> e4_word[11]      (pair 3, lane 1)
+  func  FF  macro inputs, hold      +19.7   e2_chunk[196] -> wd_in[196]    (pair 4, lane 0)
+  func  FF  read data, hold         +34.1   rd_out[6] -> e4_word[6]        (pair 3, lane 1)
+  shift SS  scan enable, setup    +3732.1   scan_en -> e4_word[243]/SE     (pair 0, lane 1)
+  shift SS  scan enable, hold      +121.7   scan_en -> e5_masked[170]/SE   (pair 2, lane 1)
+  shift FF  scan enable, hold       +66.2   scan_en -> skid_data[182]/SE   (egress slice 7)
+
+The sign-off timing of that layout passed in both modes, with 92,969 timed
+endpoints against 76,549 while ``scan_en`` was held in shift.
+
 Not checked
 -----------
 

@@ -181,6 +181,20 @@ The model session run on constraints without their early and late derates
 stopped with ``no early and late derate in`` the constraints file and wrote no
 table.
 
+On the layout of run route-hold-cause
+-------------------------------------
+
+``make compare-timing-model`` on the routed layout of run ``route-hold-cause``
+(the layout of release 1.0) compared the same pins and passed at every corner.
+The largest difference with the chip's derates applied was 0.70 ps at SS,
+0.33 ps at TT and 0.50 ps at FF::
+
+  SS: 28 arcs, 28 within 2.0 ps, 0 beyond
+  TT: 28 arcs, 28 within 2.0 ps, 0 beyond
+  FF: 28 arcs, 28 within 2.0 ps, 0 beyond
+  core_clk insertion at SS, early 220.560 and late 435.480 in the model
+    (209.532 and 457.254 derated), 209.531 and 457.259 in the block
+
 Not compared
 ------------
 
