@@ -59,7 +59,8 @@ FINAL_NETLIST := $(CHECKS_DIR)/netlists/6_final.v
 # SIGNOFF_FLAGS passes --release or --record to the sign-off run
 SIGNOFF_FLAGS ?=
 
-signoff: place final views
+# the planted faults of the sign-off run read the placed netlist as well
+signoff: place final views $(CHECKS_DIR)/netlists/3_6_place_repair_timing.v
 	signoff run signoff/bfe.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/bfe
 	$(MAKE) --no-print-directory signoff-checks
 
