@@ -37,7 +37,7 @@ ci-checks: $(LAYOUT_RESULTS)/3_6_place_repair_timing.def
 	$(MAKE) check-cells CHECK_CELLS_DEF=$<
 
 # CI steps in order, stopping at the first that fails
-TEST_STEPS := model-test bench synth synth-equiv place layout-equiv scan-check xcheck early ci-checks
+TEST_STEPS := model-test bench e2-hold synth synth-equiv place layout-equiv scan-check xcheck early ci-checks
 
 test:
 	@passed=0; \
@@ -70,4 +70,5 @@ signoff-checks: $(FINAL_DEF)
 	$(MAKE) --no-print-directory layout-equiv NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory scan-check NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory e2-hold
 	$(MAKE) --no-print-directory check-views

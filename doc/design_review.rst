@@ -175,10 +175,12 @@ RTL freeze.
      - A pair's E2 data bank that loads in bubbles (``e1_valid || e1_write``
        stuck at 1 in its clock-gate enable) survives the sign-off mutant check,
        because only idle macro pins and power change.
-     - The rule is stated in the microarchitecture document. An assertion on the
-       bank through the design's hierarchy fails the sign-off design check and
-       cannot be built on the mutated netlist, so it was not kept.
-     - none, a listed miss of the verification document
+     - The rule is stated in the microarchitecture document. An assertion
+       through the design's hierarchy is refused by the sign-off design check,
+       so a hold check bound into every pair runs on four testbench runs
+       outside it.
+     - ``make e2-hold`` (CI and ``make signoff``), which fails with the survivor
+       planted (sign-off fault ``e2_data_gate_enable``)
    * - V-2
      - minor
      - A table command for a lane beyond ``LANES`` that takes an ingress cycle

@@ -431,15 +431,25 @@ data clock gate of pair 3. The E2 data bank then loads in every cycle with
 microarchitecture document (Clock gates). Its address and data reach the macro
 only with ``ce_in`` low, so no port shows the change.
 
-The rule has no check, and this is a listed miss. An assertion that every
-pair's E2 data bank keeps its value in a cycle with no slot entering E2 needs
-the bank's hierarchical names. With it, the sign-off command's design check
-fails (``bench/inside: 8 places where the bench reaches inside the design``),
-and its mutant check cannot build the testbench on the mutated netlist, where
-the pairs are flattened (``Can't find definition of 'g_pair'``). The sign-off
-command's gate-level runs, which were not made for this, take the same
-testbench on netlists without that hierarchy. The assertion was therefore not
-kept.
+An assertion inside the testbench that every pair's E2 data bank keeps its
+value needs the bank's hierarchical names. With it, the sign-off command's
+design check fails (``bench/inside: 8 places where the bench reaches inside the
+design``), and its mutant check cannot build the testbench on the mutated
+netlist, where the pairs are flattened (``Can't find definition of 'g_pair'``).
+The rule is therefore checked outside the sign-off command, and the survivor
+stays one for that command.
+
+``make e2-hold`` (in CI and in ``make signoff``) runs the testbench on the RTL
+in the four-state simulator with ``tests/e2_hold/bfe_e2_hold_check.sv`` bound
+into every ``bfe_pair``. The check asserts, on every core clock edge outside
+reset without a beat, table write or table read moving from E1 under
+``advance``, that the pair's E2 address, chunk and first bit are unchanged at
+the next edge, and it counts those cycles. The runs ``framing``, ``stall``,
+``core_reset`` and ``workload`` pass with 5 pairs checked each (122,925 such
+cycles a pair in ``framing``). The run fails when a run fails, when any pair
+reports no cycle, or on any change. With the survivor planted
+(``tests/faults/e2_data_gate.patch``, a ``[[fault]]`` of the sign-off
+configuration), ``framing`` reports 327,840 changes and ``stall`` 5.
 
 Checks of the netlists
 ----------------------
@@ -510,4 +520,5 @@ Not covered
   the interface rules out. The testbench holds the core reset until the register
   reset has acted.
 - The rule that a pair's E2 data bank keeps its value in a cycle with no slot
-  entering E2 (see Mutants and coverage).
+  entering E2, within the sign-off command's runs. ``make e2-hold`` checks it on
+  four runs of the testbench (see Mutants and coverage).

@@ -144,6 +144,12 @@ patch = "tests/faults/cfg_ack_reset.patch"
 command = "make xcheck-rtl"
 says = "cfg_ack is unknown"
 
+[[fault]]
+name = "e2_data_gate_enable"
+patch = "tests/faults/e2_data_gate.patch"
+command = "make e2-hold"
+says = "E2 data changed"
+
 # the planted faults edit the built file in place, and make takes it as it is;
 # the layout rules name their files by absolute path
 [[fault]]
