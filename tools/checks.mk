@@ -125,3 +125,27 @@ $(PATHS_DIR)/%.rpt: flow/report_paths.tcl $(wildcard constraints/*.sdc)
 	PATHS_SPEF=$(PATHS_SIGNOFF)/parasitics/$$corner.spef PATHS_SDC=constraints/$$mode.sdc PATHS_REPORT=$@ \
 	  openroad -exit -no_init -no_splash flow/report_paths.tcl > $(@:.rpt=.log) 2>&1 || { tail -5 $(@:.rpt=.log); rm -f $@; exit 1; }
 	grep -q 'scan enable, hold' $@
+
+# the E2 data banks hold in every cycle without a beat, write or read: the
+# testbench on the RTL with a hold check bound into each pair, in the runs
+# that leave E1 with dropped beats, stalls and resets
+E2_HOLD_DIR := $(CHECKS_DIR)/e2_hold
+E2_HOLD_RUNS := framing stall core_reset workload
+E2_HOLD_CHECK := tests/e2_hold/bfe_e2_hold_check.sv
+# ten lanes in five pairs, each with its own check
+E2_HOLD_PAIRS := 5
+
+.PHONY: e2-hold
+e2-hold: $(E2_HOLD_CHECK) tb/bfe_tb.sv $(MACRO_MODEL) $(SYNTH_RTL) $(CELL_MODELS)
+	mkdir -p $(E2_HOLD_DIR)
+	for run in $(E2_HOLD_RUNS); do \
+	  $(POPPY_SIM) $(E2_HOLD_CHECK) $(MACRO_MODEL) tb/bfe_tb.sv $(SYNTH_RTL) -f $(CELL_MODELS) --top bfe_tb +test=$$run \
+	    > $(E2_HOLD_DIR)/$$run.log 2>&1; status=$$?; \
+	  errors=$$(grep -c 'E2 data changed' $(E2_HOLD_DIR)/$$run.log); \
+	  checked=$$(grep -c '^E2 HOLD [1-9][0-9]* cycles' $(E2_HOLD_DIR)/$$run.log); \
+	  echo "e2-hold $$run: exit $$status, $$errors changes, $$checked pairs checked"; \
+	  [ $$status -eq 0 ] && [ $$errors -eq 0 ] && [ $$checked -eq $(E2_HOLD_PAIRS) ] \
+	    && grep -qx 'BENCH PASS' $(E2_HOLD_DIR)/$$run.log \
+	    || { grep -m1 'E2 data changed' $(E2_HOLD_DIR)/$$run.log; tail -5 $(E2_HOLD_DIR)/$$run.log; exit 1; }; \
+	done
+	echo "E2 HOLD PASS"
