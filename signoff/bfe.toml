@@ -148,7 +148,7 @@ says = "cfg_ack is unknown"
 name = "e2_data_gate_enable"
 patch = "tests/faults/e2_data_gate.patch"
 command = "make e2-hold"
-says = "E2 data changed"
+says = "without a beat, write or read"
 
 # the planted faults edit the built file in place, and make takes it as it is;
 # the layout rules name their files by absolute path
