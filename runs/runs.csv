@@ -21,3 +21,4 @@ route-eco-extraction,d07f4b6,10,GDS,7.9,0,3.7,388 edges after repair,0,9036,5478
 signoff-eco-extraction,d8a4537,10,sign-off,20.9,0,-2.5,,0,9036,54781,SIGNOFF FAIL on hold at FF (3 scan hops by up to 2.5 ps) and the reset crossings in shift; faults and record not current
 route-hold-cause,cfe8594,10,GDS,9.5,0,2.2,388 edges after repair,0,9029,54671,ECO on the extraction with via resistance (192 hold buffers); layout of release 1.0; flow figures
 signoff-hold-cause,cfe8594,10,sign-off,22.9,0,6.0,,0,9029,54671,every check passed but the kept timing models (earlier layout); figures recorded; IR 2.00%; power 99.7 mW
+release-1.0,de01308,10,sign-off,22.9,0,6.0,,0,9029,54671,make signoff with the release bars from an empty build folder: SIGNOFF PASS and own checks pass; 31 minutes
