@@ -132,14 +132,15 @@ $(PATHS_DIR)/%.rpt: flow/report_paths.tcl $(wildcard constraints/*.sdc)
 E2_HOLD_DIR := $(CHECKS_DIR)/e2_hold
 E2_HOLD_RUNS := framing stall core_reset workload
 E2_HOLD_CHECK := tests/e2_hold/bfe_e2_hold_check.sv
+E2_HOLD_BENCH ?= tb/bfe_tb.sv
 # ten lanes in five pairs, each with its own check
 E2_HOLD_PAIRS := 5
 
 .PHONY: e2-hold
-e2-hold: $(E2_HOLD_CHECK) tb/bfe_tb.sv $(MACRO_MODEL) $(SYNTH_RTL) $(CELL_MODELS)
+e2-hold: $(E2_HOLD_CHECK) $(E2_HOLD_BENCH) $(MACRO_MODEL) $(SYNTH_RTL) $(CELL_MODELS)
 	mkdir -p $(E2_HOLD_DIR)
 	for run in $(E2_HOLD_RUNS); do \
-	  $(POPPY_SIM) $(E2_HOLD_CHECK) $(MACRO_MODEL) tb/bfe_tb.sv $(SYNTH_RTL) -f $(CELL_MODELS) --top bfe_tb +test=$$run \
+	  $(POPPY_SIM) $(E2_HOLD_CHECK) $(MACRO_MODEL) $(E2_HOLD_BENCH) $(SYNTH_RTL) -f $(CELL_MODELS) --top bfe_tb +test=$$run \
 	    > $(E2_HOLD_DIR)/$$run.log 2>&1; status=$$?; \
 	  errors=$$(grep -c 'E2 data changed' $(E2_HOLD_DIR)/$$run.log); \
 	  checked=$$(grep -c '^E2 HOLD [1-9][0-9]* cycles' $(E2_HOLD_DIR)/$$run.log); \
