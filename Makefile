@@ -12,6 +12,7 @@ include tools/tools.mk
 include tools/flow.mk
 include tools/checks.mk
 include tools/views.mk
+include tools/eco.mk
 
 .PHONY: all test model-test cases bench early ci-checks views signoff signoff-checks
 
@@ -37,7 +38,7 @@ ci-checks: $(LAYOUT_RESULTS)/3_6_place_repair_timing.def
 	$(MAKE) check-cells CHECK_CELLS_DEF=$<
 
 # CI steps in order, stopping at the first that fails
-TEST_STEPS := model-test bench e2-hold synth synth-equiv place layout-equiv scan-check xcheck early ci-checks
+TEST_STEPS := model-test bench eco-bench e2-hold synth synth-equiv place layout-equiv scan-check xcheck early ci-checks
 
 test:
 	@passed=0; \
@@ -59,10 +60,14 @@ FINAL_NETLIST := $(CHECKS_DIR)/netlists/6_final.v
 # SIGNOFF_FLAGS passes --release or --record to the sign-off run
 SIGNOFF_FLAGS ?=
 
-# the planted faults of the sign-off run read the placed netlist as well
+# the planted faults of the sign-off run read the placed netlist as well;
+# release 1.1 is the ECO on the routed release 1.0 layout, signed off after it
 signoff: place final views $(CHECKS_DIR)/netlists/3_6_place_repair_timing.v
 	signoff run signoff/bfe.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/bfe
 	$(MAKE) --no-print-directory signoff-checks
+	$(MAKE) --no-print-directory eco-views
+	signoff run signoff/bfe_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/bfe_eco
+	$(MAKE) --no-print-directory eco-checks
 
 signoff-checks: $(FINAL_DEF)
 	$(MAKE) --no-print-directory check-cells CHECK_CELLS_DEF=$(FINAL_DEF)

@@ -257,9 +257,18 @@ For each beat of a packet on table t, chunk c:
   all lanes
 - lane l is hit if its egress chunk is nonzero
 
-A packet's copy bit l is 1 when lane l is hit on any beat of the packet. Its local
-flag is 1 when the packet's bitstring has the bit at the table's local position
-set (see ``TBL_CFG``). The local bit stays in the residual.
+A packet's copy bit l is 1 when lane l is hit on any beat of the packet and lane
+l is not disabled for the packet (see ``LANE_DIS``). Its local flag is 1 when the
+packet's bitstring has the bit at the table's local position set (see
+``TBL_CFG``). The local bit stays in the residual.
+
+A disabled lane changes only the copy bit. Its egress chunks, the residual, the
+local flag and the error flag are the same as with the lane enabled, because the
+replication engine discards a staged copy whose copy bit is 0. The disable
+therefore acts once a packet, on its last beat, and a neighbor's bits never move
+into the residual when its link goes down. ``LANE_DIS`` is new in revision 1
+(``ID`` bits 15:8). In revision 0 every lane is enabled and 0x0440 is not in the
+map.
 
 Ingress link
 ------------
@@ -355,8 +364,9 @@ Register map
      - ``ID``
      - RO
      - reg
-     - 0xBFE0_00xx
-     - bits 7:0 are ``LANES``
+     - 0xBFE0_01xx
+     - bits 7:0 are ``LANES``, bits 15:8 the revision (0 in release 1.0, 1 in
+       release 1.1)
    * - 0x0100 + 4i, i = 0 to 7
      - ``STAGE0`` to ``STAGE7``
      - RW
@@ -381,6 +391,12 @@ Register map
      - core
      - 0
      - length code and local position of table t
+   * - 0x0440
+     - ``LANE_DIS``
+     - RW
+     - core
+     - 0
+     - bit l disables lane l, bits ``LANES`` and above read 0 and ignore writes
    * - 0x0500
      - ``DROP_CNT``
      - RO, write clears
@@ -487,6 +503,14 @@ Requests that meet
      - a packet whose first beat is taken before ``cfg_req`` rises uses the old
        value, one whose first beat is taken after ``cfg_ack`` uses the new value,
        and the order is free for a first beat in between
+   * - ``LANE_DIS`` write against a packet
+     - as for ``TBL_CFG``: a packet whose first beat is taken before ``cfg_req``
+       rises uses the old value for all its copy bits, one whose first beat is
+       taken after ``cfg_ack`` uses the new value, and the order is free for a
+       first beat in between. The value is sampled once a packet and holds
+       through backpressure. A core reset clears ``LANE_DIS`` even after the
+       acknowledge of a write, so software writes it again after every core
+       reset
    * - counter clear against an event
      - an event taken after ``cfg_ack`` of the clear is counted, one taken
        before ``cfg_req`` is cleared, and the order is free in between
@@ -522,13 +546,13 @@ both synchronized resets are held inactive.
      - keeps
    * - ``core_rst_n``
      - 4 ``core_clk`` cycles
-     - pipeline, open packet, skid buffer, ``TBL_CMD``, ``TBL_CFG``, counters, the
-       core side of the command channel
+     - pipeline, open packet, skid buffer, ``TBL_CMD``, ``TBL_CFG``, ``LANE_DIS``,
+       counters, the core side of the command channel
      - table words, ``RDBK0`` to ``RDBK7``
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
      - register port, the register side of the command channel
-     - ``STAGE0`` to ``STAGE7``, table words
+     - ``STAGE0`` to ``STAGE7``, ``LANE_DIS``, table words
 
 The minimum length is the synchronizer's two cycles and one cycle of synchronized
 reset, rounded up by one for the sampling uncertainty. One cycle of synchronized

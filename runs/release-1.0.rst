@@ -22,7 +22,7 @@ Summary lines::
   slvt share: 4.37% (2388 of 54671 cells, cap 35%)
   CELLS PASS
   check_floorplan: PASS
-  [eqcheck] Verdict: EQUIVALENT (exit 0)
+  routed netlist proved equal to the RTL in functional mode (layout-equiv, exit 0)
   SCAN PASS
   XCHECK PASS
   XCHECK PASS

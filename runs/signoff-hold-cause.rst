@@ -33,7 +33,7 @@ layout. They were replaced by the built ones, and the figures went into
   N/A   record       15 figures were written to runs/signoff.csv, not compared
 
 The own checks of the routed layout passed: ``CELLS PASS`` (SLVT 4.37%, 2,388 of
-54,671 cells), ``check_floorplan: PASS``, ``EQUIVALENT`` for the routed netlist,
+54,671 cells), ``check_floorplan: PASS``, the routed netlist proved equal to the RTL,
 ``SCAN PASS`` on all eight chains, ``XCHECK PASS`` on the RTL and the
 synthesized netlist, and ``check_views: PASS`` (3,205 ports).
 

@@ -175,15 +175,15 @@ needs = ["build/flow/results/asap7/bfe/base/3_6_place_repair_timing.def", "build
 
 # hand-off views kept in the repository, each the one the views step builds
 [[rebuilt]]
-committed = "views/bfe.lef"
+committed = "views/release-1.0/bfe.lef"
 built = "build/views/bfe.lef"
 
 [[rebuilt]]
-committed = "views/bfe_*.lib"
+committed = "views/release-1.0/bfe_*.lib"
 built = "build/views/bfe_*.lib"
 
 [[rebuilt]]
-committed = "views/bfe_pins.csv"
+committed = "views/release-1.0/bfe_pins.csv"
 built = "build/views/bfe_pins.csv"
 
 # the views are taken as built, since the database that they come from is not
