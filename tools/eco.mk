@@ -15,7 +15,7 @@ ECO_CHECKS := $(ECO_DIR)/checks
 ECO_VIEWS := $(ECO_DIR)/views
 ECO_COPIED := $(wildcard rtl/*.sv tb/*.sv tb/*.f tb/models/* model/*.py tests/*/* ) design.json
 
-.PHONY: eco-src eco-synth eco-synth-equiv eco-bench eco-layout eco-final eco-checks eco-views eco-signoff eco-test
+.PHONY: eco-src eco-synth eco-synth-equiv eco-bench eco-layout eco-final eco-checks eco-views eco-paths
 
 eco-src: $(ECO_SRC)/design.json
 
@@ -42,7 +42,9 @@ eco-bench: $(ECO_SRC)/design.json
 	  --out build/signoff/ci-eco-bench
 
 # the ECO's own stages run in a make whose layout folder is the ECO's; the
-# release's stage rules there take over from the routed database
+# release's stage rules there take over from the repaired database, which that
+# make takes as it stands (-o), so the stages after it are removed whenever it
+# is built again
 ECO_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT_DIR) LAYOUT_NETLIST=$(ECO_NETLIST) \
   SYNTH_DIR=$(ECO_DIR)/synth SYNTH_RTL="$(ECO_RTL)" CHECKS_DIR=$(ECO_CHECKS) VIEWS_DIR=$(ECO_VIEWS) \
   -o $(ECO_RESULTS)/5_2_route.odb -o $(ECO_RESULTS)/5_3_eco.odb
@@ -81,6 +83,7 @@ eco-edit:
 # timing repair of the new cells, on an extraction with via resistance
 ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT_DIR))
 $(ECO_RESULTS)/5_3_eco.odb: $(ECO_RESULTS)/5_2_route.odb flow/eco_repair.tcl flow/eco_place.tcl
+	rm -f $(ECO_RESULTS)/5_4_fill.* $(ECO_RESULTS)/6_*
 	$(ECO_MAKE) $(ECO_RESULTS)/5_2_route_vias.spef
 	$(ECO_MAKE) eco-repair
 endif
@@ -116,3 +119,20 @@ eco-checks: eco-final
 	$(ECO_MAKE) xcheck
 	$(ECO_MAKE) e2-hold E2_HOLD_BENCH=$(ECO_SRC)/tb/bfe_tb.sv
 	$(ECO_MAKE) check-views
+
+# worst paths through the ECO's cells on its sign-off run, at SS and FF
+ECO_PATHS_DIR := $(ECO_DIR)/paths
+ECO_PATHS := $(foreach mode,func shift,$(foreach corner,SS FF,$(ECO_PATHS_DIR)/$(mode)_$(corner).rpt))
+
+eco-paths: $(ECO_PATHS)
+	head -n 20 $^
+
+$(ECO_PATHS_DIR)/%.rpt: flow/eco_paths.tcl $(wildcard constraints/*.sdc)
+	mkdir -p $(@D)
+	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	libs="$$($(ORFS) print-$(PATHS_LIBRARY_SET_$(word 2,$(subst _, ,$*)))_NLDM_LIB_FILES print-ADDITIONAL_LIBS | sed -n 's/^[A-Z_]*: //p')"; \
+	SIGNOFF_ROLE=$(PATHS_ROLE_$(word 2,$(subst _, ,$*))) PATHS_ODB=build/signoff/bfe_eco/layout/final.odb PATHS_LIBS="$$libs" \
+	PATHS_SPEF=build/signoff/bfe_eco/parasitics/$$corner.spef PATHS_SDC=constraints/$$mode.sdc PATHS_REPORT=$@ \
+	ECO_CELLS=$(ECO_REPORTS)/eco_cells.rpt \
+	  openroad -exit -no_init -no_splash flow/eco_paths.tcl > $(@:.rpt=.log) 2>&1 || { tail -5 $(@:.rpt=.log); rm -f $@; exit 1; }
+	grep -q 'new cells, hold' $@
