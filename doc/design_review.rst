@@ -286,3 +286,73 @@ views after RTL freeze.
        its own 5%, and the model comparison applies that derate; it then
        agrees within 0.71 ps at every corner.
      - ``make compare-timing-model`` (run record ``views-timing-model``)
+
+Lane-disable ECO
+----------------
+
+The plan of release 1.1 (the lane disable) was reviewed against the
+requirements, the specification and the ECO's plan alone, before the patch and
+the ECO script were written, by working cases through the copy vector's
+pipeline, the command channel, both resets, scan and the new cells' timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E-1
+     - serious
+     - The plan legalized new cells into free sites with the fill removed. An
+       INVx1 (3 sites) in a gap of 4, or an SDFHx1 (25) in a gap of 26, leaves
+       one site that no approved filler closes, since the one-site filler is
+       banned.
+     - Every new cell takes the drive of its function and flavour whose width
+       is an even number of sites, and goes to an even offset of a gap of even
+       width; repair buffers of odd width are kept out of the ECO's repair.
+       The placement check disallows one-site gaps after the edit and after the
+       repair, and the fill step fails on any gap left.
+     - ECO placement checks, fill check, cell check and sign-off DRC of the
+       ECO's layout
+   * - E-2
+     - serious
+     - The plan built the ``ID`` bit 8 term from the register side's state,
+       ``cfg_req``, ``cfg_we`` and ``cfg_addr`` only. During a register reset
+       with a read of address 0 held, or while the channel is busy after one,
+       it would set ``cfg_rdata[8]`` without ``cfg_ack``.
+     - The term is the local acknowledge of a read of address 0: the register
+       side idle and out of reset, its synchronized acknowledge low,
+       ``cfg_req`` high, ``cfg_we`` low and ``cfg_addr[15:2]`` zero, so
+       ``cfg_addr[1:0]`` is ignored and the bit is set only with the
+       acknowledge.
+     - equivalence of the ECO's netlist with the patched RTL, bench runs
+       ``regs``, ``reg_reset`` and ``lane_disable``
+   * - E-3
+     - serious
+     - Ten new registers on each of the packet gate, the three stage gates and
+       the E5 data gate add about 10 fF to each. On an ICGx1 that delays its
+       registers' clock by 27 ps at FF and 67 ps at SS, more than the released
+       margins (+6.0 ps hold, +22.9 ps setup).
+     - Each new group of registers has a clock gate of its own in the patched
+       RTL, with the same enable as the released gate beside it. The ECO takes
+       that gate's enable, clock and scan enable for the new gate (x3 drive),
+       so no released gate or enable cone takes a load beyond one gate input.
+     - ECO timing before repair (setup +24.5 ps, hold -0.3 ps), sign-off slack
+       of the ECO's layout
+   * - E-4
+     - minor
+     - A core reset that takes effect after a ``LANE_DIS`` write has been
+       acknowledged clears the register, and the write is not repeated if
+       ``cfg_req`` has fallen, so a packet taken after ``cfg_ack`` uses 0,
+       against the row of the interface's table of requests that meet.
+     - The interface states that a core reset clears ``LANE_DIS`` even after
+       the acknowledge, and that software writes it again after every core
+       reset.
+     - bench run ``lane_disable`` (core resets at 15 offsets of a write, read
+       back after)
+
+The testbench of the patch found no fault of the patched RTL. Its weaknesses
+are listed in the verification document.

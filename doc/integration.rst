@@ -11,6 +11,43 @@ Every figure in these notes comes from the routed layout of run
 ``route-hold-cause`` (``6_final.odb`` with its DEF and GDS) and from the views
 that ``make views`` built from it, unless the text names another source.
 
+Release 1.1
+-----------
+
+Release 1.1 adds ``LANE_DIS`` and revision 1 in ``ID`` (interface document) as an
+ECO on the routed layout of release 1.0. The outline, the pins and their order,
+the macros, the grid and every released cell are unchanged, and 197 cells are
+added in free sites (``runs/eco-lane-disable.rst``). The hand-off views of
+release 1.1 are built by ``make eco-views`` into ``build/eco/views`` from the
+ECO's ``6_final.odb``, and its abstract, timing models and pin table are kept in
+``views/release-1.1``. Those of release 1.0 stay in ``views/release-1.0``. The
+abstract and the pin table of the two releases are the same.
+
+The chip must write ``LANE_DIS`` again after every core reset of the block,
+since the reset clears it even after the acknowledge of a write.
+
+The ECO inserted its 60 registers into the ``core_clk`` chains beside them, so
+three chains of release 1.1 are longer than the table under Scan gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - release 1.0
+     - release 1.1
+   * - 0
+     - 2,285
+     - 2,335
+   * - 1
+     - 2,285
+     - 2,288
+   * - 2
+     - 2,285
+     - 2,292
+
+The other figures of these notes are those of release 1.0 unless the ECO's run
+record gives others.
+
 Outline
 -------
 
@@ -785,7 +822,7 @@ Views
 ``make views`` writes the hand-off views into ``build/views`` from
 ``6_final.odb`` of run ``route-hold-cause`` with its DEF and GDS (rules in
 ``tools/views.mk``). The abstract, the three timing models and the pin table are
-also kept in ``views/``, and the sign-off compares them with the built ones
+also kept in ``views/release-1.0``, and the sign-off compares them with the built ones
 (see Sign-off). The other views are handed over from ``build/views`` and are not
 kept in the repository.
 

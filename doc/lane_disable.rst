@@ -34,23 +34,28 @@ Registers
    * - ``lane_disable``
      - ``bfe_core_cfg``
      - ``LANES``
-     - own gate, enabled by a write to 0x0440 or the reset
+     - ``u_lane_disable_gate``, a write to 0x0440 or the reset
      - ``channel_wdata[LANES-1:0]``, 0 in reset
    * - ``packet_disable``
      - ``bfe_ingress``
      - ``LANES``
-     - packet gate (opening beat taken)
+     - ``u_disable_gate``, enabled as the packet gate (opening beat taken)
      - ``lane_disable``
    * - ``g_stage[s].lane_off_bits``, s = 2 to 4
      - ``bfe_resid``
      - 3 x ``LANES``
-     - the stage's beat gate (``advance`` and a valid beat)
+     - ``g_stage[s].u_lane_off_gate``, enabled as the stage's beat gate
      - the stage before
    * - ``e5_disable``
      - ``bfe_resid``
      - ``LANES``
-     - E5 data gate
+     - ``u_e5_disable_gate``, enabled as the E5 data gate
      - stage 4
+
+Each group of new registers has a clock gate of its own with the enable of the
+released gate beside it. Ten more loads on a released gate would delay the
+clock of its own registers by up to 27 ps at FF and 67 ps at SS (design review,
+E-3), more than the released margins.
 
 Three existing functions change. The core's read data returns ``lane_disable``
 for 0x0440, each egress slice forms its copy bit as ``beat_copy && e5_hit &&
@@ -72,54 +77,77 @@ The address 0x0440 lies in the ``TBL_CFG`` page. The register side already
 passes 0x0200 to 0x05FC to the core, so its decode does not change, and the
 read of 0x0440, which returned zero in release 1.0, now returns the register.
 
-Synthesis of the patched RTL gives 119 cells more than release 1.0: the 60
-registers, one clock gate and 58 gates.
+Synthesis of the patched RTL gives 60 registers and 6 clock gates more than
+release 1.0.
 
 ECO
 ---
 
-The ECO starts from the routed database of release 1.0 and changes it by
-netlist edits that find every object by name. Release 1.0 has single-output scan
-registers (QN), so each new register that feeds another one through a plain
-wire gets an inverter, and the new logic is written for that polarity.
+The ECO (``flow/eco_lane_disable.tcl``) starts from the routed database of
+release 1.0 and changes it by netlist edits that find every object by name.
+
+- Added registers and clock gates are those of the resynthesized netlist whose
+  names release 1.0 lacks (``flow/eco_cones.py``). Each is built with the input
+  cone that synthesis gave it, back to released registers and ports. A cone gate
+  that a released gate of the same function on the same signals already computes
+  is taken from the released logic, and a new clock gate whose enable synthesis
+  shares with a released gate takes that gate's enable, clock and scan enable.
+  Registers keep their RTL names.
+- The changed functions are edits at their registers. The slice side of each
+  lane's ``e5_hit`` (past any buffer or inverter that serves both the lane and
+  the slice) passes a gate with the lane's ``e5_disable``. The D input of each
+  ``u_core_cfg.channel_rdata[l]`` takes an AO21 with the decode of 0x0440 from
+  ``u_regs.channel_address`` and ``lane_disable[l]``. The D input of
+  ``u_regs.cfg_rdata[8]`` takes an OR with the local acknowledge of a read of
+  address 0 (register side idle and out of reset, synchronized acknowledge low,
+  ``cfg_req`` high, ``cfg_we`` low, ``cfg_addr[15:2]`` zero).
+- Released cells have single-output scan registers (QN), so a new register
+  that feeds another one through a plain wire has an inverter, as synthesis
+  gives it.
 
 .. list-table::
    :header-rows: 1
 
    * - edit
      - cells added
-     - connects to
-   * - ``lane_disable`` and its clock gate
-     - 10 scan registers, 1 clock gate, enable decode (write of 0x0440 from
-       the channel payload, the synchronized request, the responder's state and
-       the core reset)
-     - the clock net of the ``TBL_CFG`` gates, ``scan_en``
-   * - ``packet_disable``
-     - 10 scan registers, 10 inverters
-     - the gated clock of ``u_ingress.packet_local``
-   * - delay line and ``e5_disable``
-     - 40 scan registers, 40 inverters
-     - the gated clocks of ``u_resid.g_stage[s].beat_bits`` and ``u_resid.e5_local``
-   * - read data of 0x0440
-     - address decode and one gate a bit, ORed into the D input of
-       ``u_core_cfg.channel_rdata[l]``
-     - ``u_regs.channel_address``
+     - why
+   * - ``lane_disable`` and its gate
+     - 10 scan registers, 1 clock gate, 10 NOR2 (reset and data), enable decode
+       of a write to 0x0440 from the channel payload, the responder's state and
+       its synchronized request
+     - the register itself
+   * - ``packet_disable``, delay line, ``e5_disable``
+     - 50 scan registers, 5 clock gates on released enables, 50 inverters
+     - the per-packet value carried with its beats
    * - copy bit
-     - one gate each for ``eg_copy[l]`` and ``skid_copy`` of each lane, at their
-       D inputs
-     - ``u_egress.advance``
+     - one gate a lane on the slice side of ``e5_hit``, and an inverter of
+       ``e5_disable`` where that side carries the inverted hit
+     - a disabled lane's copy bit is 0 in E6 and in the skid register
+   * - read data of 0x0440
+     - 4 gates of address decode, and an inverter and an AO21 a bit
+     - ``LANE_DIS`` reads back through the command channel
    * - ``ID`` bit 8
-     - decode of address 0 and one gate at the D input of ``u_regs.cfg_rdata[8]``
-     - the register side's state, ``cfg_req``, ``cfg_we``, ``cfg_addr``
+     - 12 gates
+     - revision 1
 
-The plan's estimate is about 170 cells (60 registers, 1 clock gate, about 90
-gates and inverters, and about 20 hold or wire buffers). The ECO configuration
-of the sign-off sets its ceiling at twice that.
+Each new cell takes the drive of its function and flavour whose width is an
+even number of sites, and is placed at the centre of the pins that it connects
+to and legalized into the nearest even slot of a free stretch of even width,
+with the filler cells taken out and every released cell left in place. Every
+stretch of release 1.0 is even, since its fill has no one-site cell, so the
+fill closes every gap again (design review, E-1). Each input of a new cell
+then takes the branch of its signal's buffer tree that runs nearest, so that
+no released root, such as the core reset, takes the load of a far cell.
 
 Each new register is inserted into the ``core_clk`` scan chain whose register
-stands nearest to it, ahead of that register, so the chain keeps its ends on the
-east edge. Each new cell is placed at the centre of the pins that it connects
-to and legalized into free sites with every released cell locked, the filler
-cells having been taken out first. The changed nets are routed incrementally,
-the layout is extracted, setup and hold are repaired by new buffers only, and
-fill and the GDS follow, as in the release 1.0 flow.
+stands nearest to it, ahead of that register, and takes that register's scan
+enable, so the chains keep their ends on the east edge. The changed nets are
+routed incrementally. The routed layout is then extracted with via resistance,
+and hold and setup are repaired with new buffers of even width only, the
+released cells being kept from resizing. Fill, the final stage and the GDS are
+the release 1.0 scripts.
+
+The plan's estimate is about 200 cells (66 registers and gates, about 115
+gates and inverters, and about 20 repair buffers), and the ECO configuration
+of the sign-off sets its ceiling at 400. The ECO's run is recorded in
+``runs/eco-lane-disable.rst``.

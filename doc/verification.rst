@@ -522,3 +522,58 @@ Not covered
 - The rule that a pair's E2 data bank keeps its value in a cycle with no slot
   entering E2, within the sign-off command's runs. ``make e2-hold`` checks it on
   four runs of the testbench (see Mutants and coverage).
+
+Release 1.1
+-----------
+
+The lane-disable change is verified on the patched copy of the sources
+(``make eco-src``), whose model, vectors and testbench take the change with the
+RTL. The scoreboard keeps ``LANE_DIS`` as it keeps ``TBL_CFG``: a packet may use
+every value that can stand at its first beat, a core reset leaves 0 or the value
+of a write in flight, and a write cut by a register reset leaves both values
+until the next read. The copy check clears the disabled lanes' bits, and the
+checks of data, residual, local flag and error flag are those of release 1.0.
+The patched testbench finds its vectors beside its own source, so that the copy
+reads its own ``tests/cases``, and fails on a missing file.
+
+The run ``lane_disable`` (about 130,000 core cycles) covers:
+
+- the vectors ``lane_disable.hex`` of the model (disable patterns from none to
+  all, writes with bits at and above ``LANES``, each lane alone and all but one,
+  single and multi-beat packets, local and length-error packets, a write inside
+  a packet), each egress beat compared with the model and the scoreboard
+- a ``LANE_DIS`` write against first beats taken in every core cycle from 16
+  before ``cfg_req`` to 12 after ``cfg_ack``, for one-beat packets, four-beat
+  packets and four-beat packets under random backpressure, failing if no packet
+  falls before, between or after
+- the last beat of an eight-beat packet on the old value ahead of a packet on
+  the new one, with ``eg_ready`` low at 16 offsets and three lengths
+- core resets at 15 offsets of a write, and 22 core resets in traffic with a
+  ``LANE_DIS`` access starting 0 to 11 cycles after the reset pin rises
+- register resets with an access 0 to 3 cycles after them, writes cut by a
+  register reset, and both resets together
+
+The random runs add about six ``LANE_DIS`` writes each, and ``resets`` adds
+writes and reads inside its resets. ``ID`` is expected with revision 1.
+
+The sign-off bench takes at most 12 runs, so the ECO's list has ``lane_disable``
+in place of ``random`` with seed 3, which runs in the ECO configuration as an
+extra bench. In ``make eco-bench``, all 12 runs pass, coverage is 293 of 293
+lines and 105 of 105 branches, and 29 of 30 mutants are killed; the survivor is
+release 1.0's E2 data-gate enable. Draws with mutant seeds 2 to 4 found no
+survivor in the new RTL. Ten faults planted in scratch copies of the patched RTL
+(the disable ignored on the E6 or the skid path, the value taken on every beat
+or from E3, the delay line loading in a stall, E5 loading every cycle, no core
+reset of the register, a read of 0x0440 returning 0, revision 0 and a decode
+that aliases 0x0444) each failed ``lane_disable``. Loading the delay line on
+bubbles changed no output and passed every run.
+
+Not covered in release 1.1:
+
+- The point at which packets between ``cfg_req`` and ``cfg_ack`` change over.
+  Each such packet may use either value, and the interface does not require a
+  single point.
+- The core's wait of 63 cycles after its reset, which cannot be seen at the
+  ports. A mutant that shortens it survives in other draws.
+- Survivors of other mutant draws in release 1.0 logic (stage valid resets,
+  idle macro pins, a command issued after its request was cut).

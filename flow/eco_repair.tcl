@@ -38,9 +38,11 @@ if { $setup_worst < 0 || $hold_worst < $::env(BFE_ECO_HOLD_MARGIN) } {
     dict set released $name 1
   }
   close $start_cells
+  set locked {}
   foreach inst [$block getInsts] {
     if { [$inst getPlacementStatus] eq "PLACED" } {
       $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
     if { [dict exists $released [$inst getName]] } {
       $inst setDoNotTouch 1
@@ -66,10 +68,10 @@ if { $setup_worst < 0 || $hold_worst < $::env(BFE_ECO_HOLD_MARGIN) } {
     lappend targets [list $inst $x $y]
   }
   eco_legalize $targets
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   foreach inst [$block getInsts] {
-    if { [$inst getPlacementStatus] eq "LOCKED" } {
-      $inst setPlacementStatus PLACED
-    }
     $inst setDoNotTouch 0
   }
 

@@ -167,3 +167,11 @@ built = "build/eco/views/bfe_*.lib"
 [[rebuilt]]
 committed = "views/release-1.1/bfe_pins.csv"
 built = "build/eco/views/bfe_pins.csv"
+
+# the cell check of the ECO's layout fails on a register of a banned flavour
+[[fault]]
+name = "eco_slvt_register"
+build = "python3 tests/faults/slvt_flop.py build/eco/flow/results/asap7/bfe/base/6_final.def"
+command = "python3 flow/check_cells.py --approved build/synth/cells/approved.txt --macro fakeram7_256x256 build/eco/flow/results/asap7/bfe/base/6_final.def"
+says = "off the approved list"
+needs = ["build/eco/flow/results/asap7/bfe/base/6_final.def"]
