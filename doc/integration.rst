@@ -17,7 +17,7 @@ Release 1.1
 Release 1.1 adds ``LANE_DIS`` and revision 1 in ``ID`` (interface document) as an
 ECO on the routed layout of release 1.0. The outline, the pins and their order,
 the macros, the grid and every released cell are unchanged, and 197 cells are
-added in free sites (``runs/eco-lane-disable.rst``). The hand-off views of
+added in free sites (the run record ``eco-lane-disable``). The hand-off views of
 release 1.1 are built by ``make eco-views`` into ``build/eco/views`` from the
 ECO's ``6_final.odb``, and its abstract, timing models and pin table are kept in
 ``views/release-1.1``. Those of release 1.0 stay in ``views/release-1.0``. The

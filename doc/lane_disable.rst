@@ -149,5 +149,5 @@ the release 1.0 scripts.
 
 The plan's estimate is about 200 cells (66 registers and gates, about 115
 gates and inverters, and about 20 repair buffers), and the ECO configuration
-of the sign-off sets its ceiling at 400. The ECO's run is recorded in
-``runs/eco-lane-disable.rst``.
+of the sign-off sets its ceiling at 400. The ECO's run is recorded in the run
+record ``eco-lane-disable``.

@@ -14,6 +14,11 @@ The block is one flat hardened level in the ASAP7 kit, closed on the
 yield-approved cell list at 1.1 GHz, with ten ``fakeram7_256x256`` macros and
 54,671 cells once routed (see Sizes).
 
+Release 1.1 adds the lane-disable register ``LANE_DIS`` and a revision number in
+``ID``, as a functional ECO on the routed layout of release 1.0 (197 cells
+added). Its plan and implementation are in the document Lane disable. The rest
+of this document describes release 1.0, which release 1.1 keeps.
+
 Units
 -----
 
@@ -55,7 +60,8 @@ Units
    * - core control
      - ``bfe_core_cfg``
      - core
-     - command channel responder, ``TBL_CFG``, counters
+     - command channel responder, ``TBL_CFG``, ``LANE_DIS`` (release 1.1),
+       counters
    * - wrappers
      - ``bfe_sram``, ``bfe_clock_gate``, ``bfe_sync``, ``bfe_reset_sync``
      -

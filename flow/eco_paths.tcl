@@ -8,16 +8,21 @@ read_spef $::env(PATHS_SPEF)
 set ::clock_tree_built 1
 source $::env(PATHS_SDC)
 
-set names {}
+# names as the timer matches them, brackets escaped once
+set cells {}
+set count 0
 set listing [open $::env(ECO_CELLS)]
 while { [gets $listing line] >= 0 } {
-  lappend names [lindex [split $line] 0]
+  set name [string map {\\ {}} [lindex [split $line] 0]]
+  regsub -all {([][])} $name {\\\1} name
+  set cell [get_cells -quiet $name]
+  if { [llength $cell] != 1 } {
+    error "cell $name of the listing not found"
+  }
+  lappend cells $cell
+  incr count
 }
 close $listing
-set cells [get_cells $names]
-if { [llength $cells] != [llength $names] } {
-  error "[llength $names] cells listed, [llength $cells] found"
-}
 set pins [get_pins -of_objects $cells]
 
 set report [open $::env(PATHS_REPORT) w]
@@ -32,6 +37,11 @@ foreach {title side args} [list \
     continue
   }
   set path [lindex $paths 0]
+  foreach other $paths {
+    if { [get_property $other slack] < [get_property $path slack] } {
+      set path $other
+    }
+  }
   puts $report [format "%-18s %9.1f ps  %s -> %s" $title [get_property $path slack] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }

@@ -5,8 +5,11 @@ The ECO of release 1.1 (``make eco-final``) ran on the routed database of releas
 1.0 (run ``route-hold-cause``). It added 197 cells in free sites, moved,
 resized and removed none, and left the outline, pins and pin order as they
 were. Its layout then passed the whole sign-off of ``signoff/bfe_eco.toml``
-but the record, which had no row yet (run ``signoff-eco``, below), and the ECO's
-netlist was proved equal to the patched RTL by the project's own check.
+(run ``signoff-eco``: SIGNOFF PASS, 31 checks passed, the figures recorded in
+``runs/signoff.csv``), and every own check of the ECO's layout passed
+(``make eco-checks``: cells, floorplan and chains, equivalence of the routed
+netlist with the patched RTL, scan shift of all 8 chains, four-state reset, E2
+hold, views).
 
 .. image:: bfe_eco_cells.png
 
@@ -78,6 +81,24 @@ ECO read setup +24.5 ps and hold -0.3 ps before its repair, which added the 10
 hold buffers on scan hops into new registers. The port skew grew by 4 ps
 because the new gate of the packet's disable takes its clock from the packet
 gate's clock net, one more gate input there.
+
+The worst paths through the ECO's cells, from ``make eco-paths`` on the
+sign-off run's layout and parasitics:
+
+::
+
+  func SS  new cells, setup   +36.9 ps  u_resid.e5_disable[1] -> u_egress.g_slice[1].u_slice.eg_copy/D
+  func SS  all paths, setup   +31.8 ps  in_tbl[2] -> u_ingress.packet_local[11]/D
+  func FF  new cells, hold     +6.2 ps  u_resid.e5_disable[7] -> g_pair[2].u_pair.g_lane[1].u_lane.e4_word[130]/SI
+  func FF  all paths, hold     +6.2 ps  g_pair[1]...e5_masked[22] -> g_pair[1]...e5_masked[163]/SI
+  func SS  new cells, hold    +21.7 ps  g_pair[2].u_pair.e2_chunk[120] -> u_resid.g_stage[3].lane_off_bits[7]/SI
+  shift SS new cells, setup +3733.0 ps  cfg_addr[9] -> u_regs.cfg_rdata[8]/D
+
+The worst setup path is the released one of release 1.0 (``in_tbl`` to the
+packet's local position), 8.9 ps better after the reroute around it. The
+copy-bit path from ``e5_disable`` to the E6 register of a lane crosses up to
+180 um of the south band and keeps +36.9 ps. The worst hold through a new cell
+is a scan hop out of a new register, equal to the worst hold of the block.
 
 Runs before it
 --------------

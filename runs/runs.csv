@@ -22,3 +22,8 @@ signoff-eco-extraction,d8a4537,10,sign-off,20.9,0,-2.5,,0,9036,54781,SIGNOFF FAI
 route-hold-cause,cfe8594,10,GDS,9.5,0,2.2,388 edges after repair,0,9029,54671,ECO on the extraction with via resistance (192 hold buffers); layout of release 1.0; flow figures
 signoff-hold-cause,cfe8594,10,sign-off,22.9,0,6.0,,0,9029,54671,every check passed but the kept timing models (earlier layout); figures recorded; IR 2.00%; power 99.7 mW
 release-1.0,de01308,10,sign-off,22.9,0,6.0,,0,9029,54671,make signoff with the release bars from an empty build folder: SIGNOFF PASS and own checks pass; 31 minutes
+eco-copied-cones,92e5d48,10,ECO route,-129.3,-1898.3,-12.5,,0,9062,54858,new registers on released gates and cones copied as synthesized; core reset root loaded; router's extraction; not taken
+eco-gate-copies,92e5d48,10,ECO route,-8.2,-9.9,-12.6,,0,9062,54858,cones from released logic and nearest taps; copies of released gates (ICGx1) with 141.6 ps clock slew; router's extraction; not taken
+eco-nearest-gate,92e5d48,10,ECO repair,-52.0,,-83.0,,0,9063,54944,own gates in the RTL clocked from the nearest gate of the module; via extraction before repair; 76 repair cells; not taken
+eco-lane-disable,cf84731,10,GDS,24.5,0,-0.3,,0,9063,54868,own gates with the enable and clock of their released twin; via extraction before repair; 10 hold buffers; 197 cells added; release 1.1 layout
+signoff-eco,cf84731,10,sign-off,31.8,0,6.2,,0,9063,54868,bfe_eco SIGNOFF PASS and figures recorded; 197 added 0 moved 0 resized; IR 2.00%; power 99.7 mW

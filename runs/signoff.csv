@@ -14,3 +14,18 @@ bfe,setup_slack_ns,0.022869
 bfe,synth_cells,39475
 bfe,timed_endpoints,92969
 bfe,wire_length_um,1.03107e+06
+bfe_eco,bench_chunk_rate_pct,100
+bfe_eco,bench_copy_latency_cycles,6
+bfe_eco,cell_area_um2,9063.02
+bfe_eco,core_area_um2,71673.2
+bfe_eco,die_area_um2,73123.1
+bfe_eco,excepted_endpoints,35676
+bfe_eco,exceptions,11
+bfe_eco,hold_slack_ns,0.006158
+bfe_eco,max_delays_ns,10.909
+bfe_eco,period_ns,0.909
+bfe_eco,power_mw,99.7183
+bfe_eco,setup_slack_ns,0.031826
+bfe_eco,synth_cells,40067
+bfe_eco,timed_endpoints,93287
+bfe_eco,wire_length_um,1.0356e+06
