@@ -119,6 +119,7 @@ eco-checks: eco-final
 	$(ECO_MAKE) xcheck
 	$(ECO_MAKE) e2-hold E2_HOLD_BENCH=$(ECO_SRC)/tb/bfe_tb.sv
 	$(ECO_MAKE) check-views
+	$(ECO_MAKE) compare-timing-model
 
 # worst paths through the ECO's cells on its sign-off run, at SS and FF
 ECO_PATHS_DIR := $(ECO_DIR)/paths
