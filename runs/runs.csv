@@ -27,3 +27,4 @@ eco-gate-copies,92e5d48,10,ECO route,-8.2,-9.9,-12.6,,0,9062,54858,cones from re
 eco-nearest-gate,92e5d48,10,ECO repair,-52.0,,-83.0,,0,9063,54944,own gates in the RTL clocked from the nearest gate of the module; via extraction before repair; 76 repair cells; not taken
 eco-lane-disable,cf84731,10,GDS,24.5,0,-0.3,,0,9063,54868,own gates with the enable and clock of their released twin; via extraction before repair; 10 hold buffers; 197 cells added; release 1.1 layout
 signoff-eco,cf84731,10,sign-off,31.8,0,6.2,,0,9063,54868,bfe_eco SIGNOFF PASS and figures recorded; 197 added 0 moved 0 resized; IR 2.00%; power 99.7 mW
+release-1.1,31e0f5c,10,sign-off,31.8,0,6.2,,0,9063,54868,make signoff with the release bars from an empty build folder: SIGNOFF PASS for bfe and bfe_eco and own checks pass on both layouts; 72 minutes

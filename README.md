@@ -15,9 +15,11 @@ sources (`eco/lane_disable.patch`) and a scripted stage that adds 197 cells in
 free sites, with no released cell moved and the outline, pins and pin order
 unchanged (doc/lane_disable.rst, runs/eco-lane-disable.rst).
 
-Release 1.1 passed the whole sign-off of its own configuration
-(`signoff/bfe_eco.toml`, run `signoff-eco`), and every own check of its layout
-passed.
+Release 1.1 is declared at commit 31e0f5c: a `make signoff` from an empty
+build folder at that commit gave SIGNOFF PASS with the release bars for both
+configurations (`signoff/bfe.toml` for release 1.0, `signoff/bfe_eco.toml` for
+release 1.1), and the project's own checks passed on both layouts
+(runs/release-1.1.rst).
 
 Release 1.0 is declared at commit de01308 (runs/release-1.0.rst). Its RTL,
 testbench, constraints and scripts are those of this tree, and `make final
@@ -35,8 +37,8 @@ east edge.
 ## Targets
 
 Figures from the sign-off run of release 1.1 (run `signoff-eco`, commit
-cf84731) on the ECO's layout of run `eco-lane-disable`, unless the last column
-names another.
+cf84731, repeated exactly by the release run at 31e0f5c) on the ECO's layout of
+run `eco-lane-disable`, unless the last column names another.
 
 | target | specification | measured | check |
 |---|---|---|---|
