@@ -121,7 +121,7 @@ way.
        computes them, and each input of a new cell taps the nearest branch of
        its signal's buffer tree.
    * - with that, new registers on copies of the released gates (ICGx1)
-     - setup -8.2 ps after routing; eqcheck inconclusive after 633 s with the
+     - setup -8.2 ps after routing; the equivalence check inconclusive after 633 s with the
        copies of the gates left without a partner
      - The copy of the E5 data gate drove ten registers with a clock slew of
        141.6 ps, 49 ps later than the E6 registers that they feed. The patched
