@@ -7,6 +7,12 @@ SIGNOFF_CORES ?= 8
 
 .DEFAULT_GOAL := all
 
+# level: bfe (releases 1.0 and 1.1) or bfe12 (the 12-lane derivative)
+TOP ?= bfe
+LEVEL_FILE := flow/levels/$(TOP).mk
+include $(LEVEL_FILE)
+export BFE_TOP := $(TOP)
+
 include flow/cells.mk
 include tools/tools.mk
 include tools/flow.mk
@@ -14,7 +20,7 @@ include tools/checks.mk
 include tools/views.mk
 include tools/eco.mk
 
-.PHONY: all test model-test cases bench early ci-checks views signoff signoff-checks
+.PHONY: all test model-test cases bench early ci-checks views signoff signoff-level signoff-checks
 
 all: final views
 
@@ -25,20 +31,30 @@ model-test:
 cases:
 	$(PYTHON) model/gen_cases.py tests/cases
 
+# sign-off configuration of the level, and the folder prefix of its CI runs
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+CI_SIGNOFF := build/signoff/$(if $(filter bfe,$(TOP)),ci,$(TOP)-ci)
+
 # testbench, coverage and mutants on the RTL, by the sign-off command
-bench:
-	signoff run signoff/bfe.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/ci-bench
+bench: $(SYNTH_RTL)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(CI_SIGNOFF)-bench
 
 # constraints and taps of the placed layout
 early: $(LAYOUT_RESULTS)/3_6_place_repair_timing.def
-	signoff run signoff/bfe.toml -j $(SIGNOFF_CORES) --early $< --out build/signoff/ci-early
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $< --out $(CI_SIGNOFF)-early
+
+# the same rules for the 12-lane derivative, in its own build folder
+bfe12-%:
+	$(MAKE) --no-print-directory TOP=bfe12 $*
 
 # cells of the placed layout against the approved list
 ci-checks: $(LAYOUT_RESULTS)/3_6_place_repair_timing.def
 	$(MAKE) check-cells CHECK_CELLS_DEF=$<
 
 # CI steps in order, stopping at the first that fails
-TEST_STEPS := model-test bench eco-bench e2-hold synth synth-equiv place layout-equiv scan-check xcheck early ci-checks
+TEST_STEPS := model-test bench eco-bench e2-hold synth synth-equiv place layout-equiv scan-check xcheck early ci-checks \
+  bfe12-bench bfe12-e2-hold bfe12-synth bfe12-synth-equiv bfe12-place bfe12-layout-equiv bfe12-scan-check bfe12-early \
+  bfe12-ci-checks
 
 test:
 	@passed=0; \
@@ -60,14 +76,20 @@ FINAL_NETLIST := $(CHECKS_DIR)/netlists/6_final.v
 # SIGNOFF_FLAGS passes --release or --record to the sign-off run
 SIGNOFF_FLAGS ?=
 
-# the planted faults of the sign-off run read the placed netlist as well;
-# release 1.1 is the ECO on the routed release 1.0 layout, signed off after it
-signoff: place final views $(CHECKS_DIR)/netlists/3_6_place_repair_timing.v
-	signoff run signoff/bfe.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/bfe
-	$(MAKE) --no-print-directory signoff-checks
+# every level in turn: release 1.0, the ECO of release 1.1 on its routed
+# layout, and the 12-lane derivative of release 1.2
+signoff:
+	$(MAKE) --no-print-directory signoff-level TOP=bfe
 	$(MAKE) --no-print-directory eco-views
 	signoff run signoff/bfe_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/bfe_eco
 	$(MAKE) --no-print-directory eco-checks
+	$(MAKE) --no-print-directory signoff-level TOP=bfe12
+
+# one level from its sources; the planted faults of the sign-off run read the
+# placed netlist as well
+signoff-level: place final views $(CHECKS_DIR)/netlists/3_6_place_repair_timing.v
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
+	$(MAKE) --no-print-directory signoff-checks
 
 signoff-checks: $(FINAL_DEF)
 	$(MAKE) --no-print-directory check-cells CHECK_CELLS_DEF=$(FINAL_DEF)
@@ -77,3 +99,4 @@ signoff-checks: $(FINAL_DEF)
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory e2-hold
 	$(MAKE) --no-print-directory check-views
+	$(MAKE) --no-print-directory compare-timing-model

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Check that the hand-off views of bfe agree on their ports and pin positions."""
+"""Check that the hand-off views of a bfe level agree on their ports and pin positions."""
 
 import argparse
 import csv
@@ -10,6 +10,7 @@ from pathlib import Path
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 EDGES = {"north", "south", "east", "west"}
 DIRECTIONS = {"input", "output", "inout"}
+TOP_CELL = "bfe"
 SUPPLIES = {"VDD", "VSS"}
 NUMBER = re.compile(r"-?\d+(\.\d*)?")
 
@@ -170,8 +171,8 @@ def read_liberty(path):
                 pins[stack[-1][1]]["clock"] = value == "true"
     if stack:
         raise ViewError(f"{path}: {len(stack)} groups left open")
-    if cells != ["bfe"]:
-        raise ViewError(f"{path}: holds the cells {cells}, not bfe alone")
+    if cells != [TOP_CELL]:
+        raise ViewError(f"{path}: holds the cells {cells}, not {TOP_CELL} alone")
     for name, pin in pins.items():
         if pin["direction"] not in DIRECTIONS:
             raise ViewError(f"{path}: pin {name} has no direction")
@@ -183,17 +184,17 @@ NETLIST_INSTANCE = re.compile(r" ([A-Za-z_]\w*) (\\\S+ |[A-Za-z_][\w$]*) ?\(")
 
 
 def read_netlist(path):
-    """Ports {name: direction} and instances {name: master} of module bfe."""
+    """Ports {name: direction} and instances {name: master} of the top module."""
     lines = read_lines(path)
     stamp_of(lines, path, r"written by flow/\S+ from \S+\.odb")
     body = [index for index, line in enumerate(lines) if not line.startswith("//")]
-    if not body or not re.match(r"module bfe\s*\(", lines[body[0]]):
-        raise ViewError(f"{path}: does not begin with module bfe")
+    if not body or not re.match(rf"module {TOP_CELL}\s*\(", lines[body[0]]):
+        raise ViewError(f"{path}: does not begin with module {TOP_CELL}")
     header = lines[body[0]].split("(", 1)[1]
     index = body[0] + 1
     while not header.rstrip().endswith(";"):
         if index >= len(lines):
-            raise ViewError(f"{path}: the port list of bfe does not end")
+            raise ViewError(f"{path}: the port list of {TOP_CELL} does not end")
         header += lines[index]
         index += 1
     order = [entry.strip() for entry in re.sub(r"\)\s*;\s*$", "", header).split(",")]
@@ -246,6 +247,7 @@ def compare_ports(reference, other, name, mismatches):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--top", default="bfe")
     parser.add_argument("--pins", required=True)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
@@ -254,6 +256,8 @@ def main():
     parser.add_argument("--clock", action="append", default=[], help="a pin that every model must mark as a clock")
     parser.add_argument("--held", action="append", default=[], help="a pin that functional mode holds, with no arcs")
     args = parser.parse_args()
+    global TOP_CELL
+    TOP_CELL = args.top
 
     mismatches = []
     try:

@@ -114,7 +114,7 @@ puts $handle "module harness ([join [dict keys $ports] {, }]);"
 dict for {name declaration} $ports {
   puts $handle "  $declaration $name;"
 }
-puts $handle "  bfe block ([join [lmap name [dict keys $ports] { string cat .$name ($name) }] {, }]);"
+puts $handle "  $::env(BFE_TOP) block ([join [lmap name [dict keys $ports] { string cat .$name ($name) }] {, }]);"
 puts $handle "endmodule"
 close $handle
 

@@ -2,10 +2,11 @@ BFE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 BFE_BUILD ?= $(BFE_ROOT)/build
 
 # design
-export DESIGN_NAME = bfe
-export DESIGN_NICKNAME = bfe
+BFE_TOP ?= bfe
+export DESIGN_NAME = $(BFE_TOP)
+export DESIGN_NICKNAME = $(BFE_TOP)
 export PLATFORM = asap7
-export SYNTH_NETLIST_FILES ?= $(BFE_BUILD)/synth/bfe.v
+export SYNTH_NETLIST_FILES ?= $(BFE_BUILD)/synth/$(BFE_TOP).v
 export SDC_FILE ?= $(BFE_ROOT)/constraints/flow.sdc
 
 # libraries and corners

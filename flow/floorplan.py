@@ -22,9 +22,6 @@ SITE_NAME = "asap7sc7p5t"
 ASPECT = 4.0
 UTILIZATION = 0.48
 
-# core outline in um, fixed at RTL freeze from the 48% of the frozen netlist;
-# later netlists keep it and show their own utilization
-FROZEN_CORE = (535.194, 133.92)
 
 # keep-outs in um; the back-to-back gap stays under two halos, so that no
 # row is left between the pairs
@@ -194,7 +191,7 @@ def cell_bands(block):
 
 # geometry
 
-def derive(block, tech_db, lanes_from_ports):
+def derive(block, tech_db, lanes_from_ports, frozen_core):
     dbu = block.getDbUnitsPerMicron()
     tech = tech_db.getTech()
     site = find_site(tech_db)
@@ -226,8 +223,8 @@ def derive(block, tech_db, lanes_from_ports):
     core_area = (cell_area + macro_area) / UTILIZATION
     core_height = snap_up(math.sqrt(core_area / ASPECT), row_height)
     core_width = snap_up(core_area / core_height, site_width)
-    if FROZEN_CORE:
-        core_width, core_height = FROZEN_CORE
+    if frozen_core:
+        core_width, core_height = frozen_core
 
     # channels take the width that the macros and back-to-back gaps leave
     pairs = (lanes + 1) // 2
@@ -406,6 +403,8 @@ def main():
     parser.add_argument("--out", type=Path)
     parser.add_argument("--write-pin-order")
     parser.add_argument("--lanes", type=int)
+    parser.add_argument("--core", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="core outline in um, once frozen; later netlists keep it")
     args = parser.parse_args()
 
     if args.write_pin_order:
@@ -433,7 +432,7 @@ def main():
 
         fail(str(error))
     check_ports(block, groups)
-    plan = derive(block, tech.getDB(), lanes)
+    plan = derive(block, tech.getDB(), lanes, args.core)
     pins = place_edge_pins(plan, groups, tech.getDB().getTech(), block.getDbUnitsPerMicron())
     write_outputs(args.out, plan, pins, args.netlist)
 

@@ -25,7 +25,7 @@ source $mode_sdc
 write_sdc -no_timestamp $::env(VIEWS_SDC)
 
 set note [list \
-  "constraints of bfe in mode [file rootname [file tail $mode_sdc]], flattened by flow/write_sdc.tcl on [file tail $::env(VIEWS_ODB)]" \
+  "constraints of $::env(BFE_TOP) in mode [file rootname [file tail $mode_sdc]], flattened by flow/write_sdc.tcl on [file tail $::env(VIEWS_ODB)]" \
   "wires: [join $wires {, }]" \
   "from $mode_sdc and the files that it sources:"]
 foreach file [sourced_files $mode_sdc] {

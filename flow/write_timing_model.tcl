@@ -11,7 +11,7 @@ set wires [read_wires $corner $::env(VIEWS_SPEF)]
 # The constraints carry no driving cell, because the model would count the
 # clock port's driver into every arc.
 read_sdc $::env(VIEWS_MODEL_SDC)
-write_timing_model -corner $corner -library_name bfe_$corner -cell_name bfe $::env(VIEWS_LIB)
+write_timing_model -corner $corner -library_name $::env(BFE_TOP)_$corner -cell_name $::env(BFE_TOP) $::env(VIEWS_LIB)
 stamp_view $::env(VIEWS_LIB) "/*" "*/" [list \
-  "timing model of bfe at [string toupper $corner] in functional mode, written by flow/write_timing_model.tcl" \
+  "timing model of $::env(BFE_TOP) at [string toupper $corner] in functional mode, written by flow/write_timing_model.tcl" \
   "from [file tail $::env(VIEWS_ODB)], wires: $wires, constraints: [file tail $::env(VIEWS_MODEL_SDC)]"]

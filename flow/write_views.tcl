@@ -6,4 +6,4 @@ read_db $::env(VIEWS_ODB)
 # the block only at its pins
 write_abstract_lef -bloat_occupied_layers $::env(VIEWS_LEF)
 stamp_view $::env(VIEWS_LEF) "#" "" [list \
-  "abstract of bfe, written by flow/write_views.tcl from [file tail $::env(VIEWS_ODB)]"]
+  "abstract of $::env(BFE_TOP), written by flow/write_views.tcl from [file tail $::env(VIEWS_ODB)]"]
