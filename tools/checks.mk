@@ -42,7 +42,7 @@ EQCHECK_LIBS = $(filter-out %FAKE.lib,$(foreach flavour,LVT RVT SLVT, \
 
 $(EQCHECK_DIR)/reference.v: $(SYNTH_RTL)
 	mkdir -p $(@D)
-	gatesyn ref --top bfe $(addprefix --lib ,$(EQCHECK_LIBS)) --remove-port scan_out \
+	gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQCHECK_LIBS)) --remove-port scan_out \
 	  --findings $(@D)/reference.findings -o $@ $(SYNTH_RTL) > $(@D)/reference.log 2>&1 \
 	  || { tail -20 $(@D)/reference.log; rm -f $@; exit 1; }
 
@@ -50,16 +50,16 @@ $(EQCHECK_DIR)/reference.v: $(SYNTH_RTL)
 # real checks folder with the inputs one level below, and the stages of
 # synthesis cut its search to about a tenth
 .PHONY: layout-equiv
-layout-equiv: $(NETLIST) $(EQCHECK_DIR)/reference.v $(SYNTH_DIR)/bfe.v flow/functional_netlist.py
-	$(PYTHON) flow/functional_netlist.py --drop-port scan_out $(NETLIST) $(EQCHECK_DIR)/bfe.v
+layout-equiv: $(NETLIST) $(EQCHECK_DIR)/reference.v $(SYNTH_DIR)/$(TOP).v flow/functional_netlist.py
+	$(PYTHON) flow/functional_netlist.py --drop-port scan_out $(NETLIST) $(EQCHECK_DIR)/$(TOP).v
 	rm -rf $(EQCHECK_DIR)/stages
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/stages
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['$(notdir $(EQCHECK_DIR))/reference.v', '$(notdir $(EQCHECK_DIR))/reference.v.boxes']" \
-	  "  - ['$(notdir $(EQCHECK_DIR))/bfe.v', '$(notdir $(EQCHECK_DIR))/reference.v.boxes']" \
-	  "verilog_design1_top: 'bfe'" \
-	  "verilog_design2_top: 'bfe'" \
+	  "  - ['$(notdir $(EQCHECK_DIR))/$(TOP).v', '$(notdir $(EQCHECK_DIR))/reference.v.boxes']" \
+	  "verilog_design1_top: '$(TOP)'" \
+	  "verilog_design2_top: '$(TOP)'" \
 	  "liberty_files: [$(subst $(space),$(comma) ,$(patsubst %,'%',$(strip $(EQCHECK_LIBS))))]" \
 	  "mode: replace" \
 	  "golden_x: free" \
@@ -77,8 +77,8 @@ layout-equiv: $(NETLIST) $(EQCHECK_DIR)/reference.v $(SYNTH_DIR)/bfe.v flow/func
 
 # four-state run from reset, on the RTL and on the synthesized netlist
 XCHECK_DIR := $(CHECKS_DIR)/xcheck
-XCHECK_BENCH := tests/xcheck/bfe_xcheck_tb.sv $(MACRO_MODEL)
-XCHECK_NETLIST ?= $(SYNTH_DIR)/bfe.v
+XCHECK_BENCH ?= tests/xcheck/bfe_xcheck_tb.sv $(MACRO_MODEL)
+XCHECK_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 
 .PHONY: xcheck xcheck-rtl xcheck-synth
 xcheck: xcheck-rtl xcheck-synth
@@ -94,18 +94,19 @@ xcheck-synth: $(XCHECK_BENCH) $(XCHECK_NETLIST) $(CELL_MODELS)
 # scan shift through every chain of a layout netlist
 SCAN_DIR := $(CHECKS_DIR)/scan
 SCAN_CHAINS ?= $(LAYOUT_REPORTS)/scan_chains.csv
+SCAN_BENCH ?= tests/scan/bfe_scan_tb.sv
 
 .PHONY: scan-check
-scan-check: tests/scan/bfe_scan_tb.sv tests/scan/scan_plan.py $(NETLIST) $(SCAN_CHAINS) $(CELL_MODELS)
+scan-check: $(SCAN_BENCH) tests/scan/scan_plan.py $(NETLIST) $(SCAN_CHAINS) $(CELL_MODELS)
 	mkdir -p $(SCAN_DIR)
 	$(PYTHON) tests/scan/scan_plan.py --netlist $(NETLIST) --chains $(SCAN_CHAINS) > $(SCAN_DIR)/plan.args \
 	  2> $(SCAN_DIR)/plan.log; status=$$?; cat $(SCAN_DIR)/plan.log; exit $$status
-	$(call simulate,$(SCAN_DIR)/scan.log,tests/scan/bfe_scan_tb.sv $(MACRO_MODEL) $(NETLIST) -f $(CELL_MODELS) \
+	$(call simulate,$(SCAN_DIR)/scan.log,$(SCAN_BENCH) $(MACRO_MODEL) $(NETLIST) -f $(CELL_MODELS) \
 	  -f $(SCAN_DIR)/plan.args --top bfe_scan_tb,SCAN PASS)
 
 # worst macro and scan-enable paths of the signed-off layout at SS and FF, on
 # the sign-off run's own layout and parasitics
-PATHS_SIGNOFF ?= build/signoff/bfe
+PATHS_SIGNOFF ?= build/signoff/$(TOP)
 PATHS_DIR ?= build/paths
 PATHS_LIBRARY_SET_SS := WC
 PATHS_LIBRARY_SET_FF := BC
@@ -133,8 +134,8 @@ E2_HOLD_DIR := $(CHECKS_DIR)/e2_hold
 E2_HOLD_RUNS := framing stall core_reset workload
 E2_HOLD_CHECK := tests/e2_hold/bfe_e2_hold_check.sv
 E2_HOLD_BENCH ?= tb/bfe_tb.sv
-# ten lanes in five pairs, each with its own check
-E2_HOLD_PAIRS := 5
+# one check for each pair of lanes
+E2_HOLD_PAIRS := $(shell echo $$(( ($(LANES) + 1) / 2 )))
 
 .PHONY: e2-hold
 e2-hold: $(E2_HOLD_CHECK) $(E2_HOLD_BENCH) $(MACRO_MODEL) $(SYNTH_RTL) $(CELL_MODELS)

@@ -1,7 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 LAYPNR ?= /usr/local/bin/laypnr
 LAYOUT_DIR ?= build/flow
-LAYOUT_NETLIST ?= build/synth/bfe.v
+LAYOUT_NETLIST ?= build/synth/$(TOP).v
 LAYOUT_SDC ?= constraints/flow.sdc
 LAYOUT_CELLS ?= build/synth/cells/cells.mk
 LAYOUT_CORES ?= 8
@@ -14,14 +14,14 @@ PYTHON ?= python3
 export BFE_HOLD_REPAIR_OPTIONS ?= -hold_missed_only
 
 LAYOUT_WORK := $(abspath $(LAYOUT_DIR))
-LAYOUT_RESULTS := $(LAYOUT_WORK)/results/asap7/bfe/base
-LAYOUT_REPORTS := $(LAYOUT_WORK)/reports/asap7/bfe/base
+LAYOUT_RESULTS := $(LAYOUT_WORK)/results/asap7/$(TOP)/base
+LAYOUT_REPORTS := $(LAYOUT_WORK)/reports/asap7/$(TOP)/base
 LAYOUT_FLOORPLAN := $(LAYOUT_WORK)/floorplan
 LAYOUT_STAGES := 2_floorplan 3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized 3_5_place_dp \
   3_6_place_repair_timing
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(LAYOUT_WORK) \
+  DESIGN_CONFIG=$(abspath flow/config.mk) BFE_TOP=$(TOP) WORK_HOME=$(LAYOUT_WORK) \
   SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) \
   BFE_FLOORPLAN_DIR=$(LAYOUT_FLOORPLAN) BFE_LEF_DIR=$(LAYOUT_WORK)/lef OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(LAYOUT_CORES) \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
@@ -50,10 +50,11 @@ $(LAYOUT_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC) $(wildcard constraints/*.sdc)
 	cp $< $@
 
 $(LAYOUT_FLOORPLAN)/floorplan.tcl: $(LAYOUT_NETLIST) $(LAYOUT_LEFS) $(LAYOUT_CELLS) flow/floorplan.py flow/pin_order.py \
-  $(LAYOUT_PIN_ORDER) flow/config.mk
+  $(LAYOUT_PIN_ORDER) flow/config.mk $(LEVEL_FILE)
 	mkdir -p $(@D)
 	lefs="$$($(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed -n 's/^[A-Z_]*: //p')"; \
-	openroad -python -exit flow/floorplan.py --netlist $(LAYOUT_NETLIST) --pin-order $(LAYOUT_PIN_ORDER) --out $(@D) \
+	openroad -python -exit flow/floorplan.py --netlist $(LAYOUT_NETLIST) --top $(TOP) --pin-order $(LAYOUT_PIN_ORDER) --out $(@D) \
+	  $(if $(FLOORPLAN_CORE),--core $(FLOORPLAN_CORE)) \
 	  $$(for lef in $$lefs; do printf -- '--lef %s ' $$lef; done) > $(@D)/floorplan.log 2>&1 \
 	  || { tail -5 $(@D)/floorplan.log; exit 1; }
 	grep '^floorplan:' $(@D)/floorplan.log
@@ -92,8 +93,8 @@ check-floorplan: $(CHECK_FLOORPLAN_DEF)
 
 # names in the constraints that match nothing show where the netlist first meets them
 check-place: $(LAYOUT_RESULTS)/3_6_place_repair_timing.odb flow/check_place.tcl
-	grep -q 'read_sdc' $(LAYOUT_WORK)/logs/asap7/bfe/base/1_synth.log
-	! grep -E 'STA-[0-9]+\].*(not found|does nothing)' $(LAYOUT_WORK)/logs/asap7/bfe/base/1_synth.log
+	grep -q 'read_sdc' $(LAYOUT_WORK)/logs/asap7/$(TOP)/base/1_synth.log
+	! grep -E 'STA-[0-9]+\].*(not found|does nothing)' $(LAYOUT_WORK)/logs/asap7/$(TOP)/base/1_synth.log
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/check_place.tcl) RUN_LOG_NAME_STEM=3_8_place_check
 
 place-route-estimate: $(LAYOUT_RESULTS)/3_6_place_repair_timing.odb flow/route_estimate.tcl

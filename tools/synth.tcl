@@ -30,7 +30,7 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 set_thread_count $::env(SYNTH_THREADS)
 
 # registers as written, for the register-by-register checks against the RTL
-read_rtl -top bfe {*}$::env(SYNTH_RTL)
+read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_RTL)
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
@@ -45,7 +45,7 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
-write_netlist $out/bfe.v
+write_netlist $out/$::env(SYNTH_TOP).v
 write_reference -findings $out/reference.findings $out/reference.v
 report_results > $out/results.txt
 report_estimate -path_count 4 > $out/estimate.txt

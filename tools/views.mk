@@ -12,13 +12,13 @@ VIEWS_RUN = $(LAYPNR) -threads 4 -exit -no_init -no_splash
 
 VIEWS_CORNERS := ss tt ff
 VIEWS_MODES := func shift
-VIEWS_SPEFS := $(VIEWS_DIR)/bfe_slow.spef $(VIEWS_DIR)/bfe_fast.spef
-VIEWS_MODELS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/bfe_$(corner).lib)
-VIEWS_CONSTRAINTS := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/bfe_$(mode).sdc)
+VIEWS_SPEFS := $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/$(TOP)_fast.spef
+VIEWS_MODELS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+VIEWS_CONSTRAINTS := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
 
-VIEWS_NETLISTS := $(VIEWS_DIR)/bfe.v $(VIEWS_DIR)/bfe_physical.v
-VIEWS_ALL := $(VIEWS_DIR)/bfe.gds $(VIEWS_DIR)/bfe.lef $(VIEWS_NETLISTS) $(VIEWS_SPEFS) $(VIEWS_MODELS) $(VIEWS_CONSTRAINTS) \
-  $(VIEWS_DIR)/bfe_pins.csv
+VIEWS_NETLISTS := $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_physical.v
+VIEWS_ALL := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_NETLISTS) $(VIEWS_SPEFS) $(VIEWS_MODELS) $(VIEWS_CONSTRAINTS) \
+  $(VIEWS_DIR)/$(TOP)_pins.csv
 
 .PHONY: views
 views: $(VIEWS_ALL)
@@ -32,16 +32,16 @@ VIEWS_LIBRARY_SET_ff := BC
 
 # wires of each corner: the extracted files on a routed layout, where the
 # typical model takes the slow file, else the placement estimate
-VIEWS_SPEF_ss := $(VIEWS_DIR)/bfe_slow.spef
-VIEWS_SPEF_tt := $(VIEWS_DIR)/bfe_slow.spef
-VIEWS_SPEF_ff := $(VIEWS_DIR)/bfe_fast.spef
+VIEWS_SPEF_ss := $(VIEWS_DIR)/$(TOP)_slow.spef
+VIEWS_SPEF_tt := $(VIEWS_DIR)/$(TOP)_slow.spef
+VIEWS_SPEF_ff := $(VIEWS_DIR)/$(TOP)_fast.spef
 VIEWS_WIRES := $(if $(filter 1,$(VIEWS_ROUTED)),$(VIEWS_SPEFS))
 
-$(VIEWS_DIR)/bfe.gds: $(VIEWS_GDS)
+$(VIEWS_DIR)/$(TOP).gds: $(VIEWS_GDS)
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/bfe.lef: $(VIEWS_ODB) flow/write_views.tcl flow/views.tcl
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_ODB) flow/write_views.tcl flow/views.tcl
 	mkdir -p $(VIEWS_LOGS)
 	VIEWS_ODB=$(VIEWS_ODB) VIEWS_LEF=$@ $(VIEWS_RUN) flow/write_views.tcl > $(VIEWS_LOGS)/lef.log 2>&1 \
 	  || { tail -5 $(VIEWS_LOGS)/lef.log; rm -f $@; exit 1; }
@@ -50,14 +50,14 @@ $(VIEWS_DIR)/bfe.lef: $(VIEWS_ODB) flow/write_views.tcl flow/views.tcl
 # them and the supplies, in one session on one database
 $(VIEWS_NETLISTS) &: $(VIEWS_ODB) flow/write_netlists.tcl flow/write_netlist.tcl flow/views.tcl
 	mkdir -p $(VIEWS_LOGS)
-	CHECK_ODB=$(VIEWS_ODB) CHECK_NETLIST=$(VIEWS_DIR)/bfe.v VIEWS_PHYSICAL_NETLIST=$(VIEWS_DIR)/bfe_physical.v \
+	CHECK_ODB=$(VIEWS_ODB) CHECK_NETLIST=$(VIEWS_DIR)/$(TOP).v VIEWS_PHYSICAL_NETLIST=$(VIEWS_DIR)/$(TOP)_physical.v \
 	  $(VIEWS_RUN) flow/write_netlists.tcl > $(VIEWS_LOGS)/netlist.log 2>&1 \
 	  || { tail -5 $(VIEWS_LOGS)/netlist.log; rm -f $(VIEWS_NETLISTS); exit 1; }
 
 $(VIEWS_SPEFS) &: $(VIEWS_ODB) flow/write_spef.tcl
 	mkdir -p $(VIEWS_LOGS)
-	VIEWS_ODB=$(VIEWS_ODB) VIEWS_RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules VIEWS_SLOW_SPEF=$(VIEWS_DIR)/bfe_slow.spef \
-	VIEWS_FAST_SPEF=$(VIEWS_DIR)/bfe_fast.spef $(VIEWS_RUN) flow/write_spef.tcl > $(VIEWS_LOGS)/spef.log 2>&1 \
+	VIEWS_ODB=$(VIEWS_ODB) VIEWS_RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules VIEWS_SLOW_SPEF=$(VIEWS_DIR)/$(TOP)_slow.spef \
+	VIEWS_FAST_SPEF=$(VIEWS_DIR)/$(TOP)_fast.spef $(VIEWS_RUN) flow/write_spef.tcl > $(VIEWS_LOGS)/spef.log 2>&1 \
 	  || { tail -5 $(VIEWS_LOGS)/spef.log; rm -f $(VIEWS_SPEFS); exit 1; }
 
 VIEWS_SDC_RUN = VIEWS_ODB=$(VIEWS_ODB) VIEWS_CLOCK_TREE=$(VIEWS_CLOCK_TREE) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -66,7 +66,7 @@ VIEWS_SDC_RUN = VIEWS_ODB=$(VIEWS_ODB) VIEWS_CLOCK_TREE=$(VIEWS_CLOCK_TREE) PLAT
   $(VIEWS_RUN) flow/write_sdc.tcl
 
 # mode views serve the chip at any corner, so they keep no role and the mixed macro derates
-$(VIEWS_DIR)/bfe_%.sdc: constraints/%.sdc $(wildcard constraints/*.sdc) $(VIEWS_ODB) $(VIEWS_WIRES) flow/write_sdc.tcl \
+$(VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(wildcard constraints/*.sdc) $(VIEWS_ODB) $(VIEWS_WIRES) flow/write_sdc.tcl \
   flow/views.tcl
 	mkdir -p $(VIEWS_LOGS)
 	env -u SIGNOFF_ROLE VIEWS_MODE_SDC=$< VIEWS_SDC=$@ $(VIEWS_SDC_RUN) > $(VIEWS_LOGS)/sdc_$*.log 2>&1 \
@@ -79,8 +79,8 @@ VIEWS_ROLE_ff := fast
 
 # The models and their comparison read flattened constraints, where the role no
 # longer reaches, so each corner gets functional constraints of its own role.
-VIEWS_MODEL_CONSTRAINTS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/models/$(corner)/bfe_func.sdc)
-$(VIEWS_MODEL_CONSTRAINTS): $(VIEWS_DIR)/models/%/bfe_func.sdc: constraints/func.sdc $(wildcard constraints/*.sdc) \
+VIEWS_MODEL_CONSTRAINTS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/models/$(corner)/$(TOP)_func.sdc)
+$(VIEWS_MODEL_CONSTRAINTS): $(VIEWS_DIR)/models/%/$(TOP)_func.sdc: constraints/func.sdc $(wildcard constraints/*.sdc) \
   $(VIEWS_ODB) $(VIEWS_WIRES) flow/write_sdc.tcl flow/views.tcl
 	mkdir -p $(@D) $(VIEWS_LOGS)
 	SIGNOFF_ROLE=$(VIEWS_ROLE_$*) VIEWS_MODE_SDC=$< VIEWS_SDC=$@ $(VIEWS_SDC_RUN) > $(VIEWS_LOGS)/sdc_func_$*.log 2>&1 \
@@ -91,7 +91,7 @@ $(VIEWS_MODEL_CONSTRAINTS:%.sdc=%_without_drivers.sdc): %_without_drivers.sdc: %
 	grep -v '^set_driving_cell' $< > $@
 	! grep -q 'set_driving_cell' $@
 
-$(VIEWS_DIR)/bfe_%.lib: $(VIEWS_DIR)/models/%/bfe_func_without_drivers.sdc $(VIEWS_ODB) $(VIEWS_WIRES) \
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/models/%/$(TOP)_func_without_drivers.sdc $(VIEWS_ODB) $(VIEWS_WIRES) \
   flow/write_timing_model.tcl flow/views.tcl
 	mkdir -p $(VIEWS_LOGS)
 	SIGNOFF_ROLE=$(VIEWS_ROLE_$*) VIEWS_ODB=$(VIEWS_ODB) VIEWS_CORNER=$* VIEWS_MODEL_SDC=$< VIEWS_LIB=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -100,15 +100,15 @@ $(VIEWS_DIR)/bfe_%.lib: $(VIEWS_DIR)/models/%/bfe_func_without_drivers.sdc $(VIE
 	  $(VIEWS_RUN) flow/write_timing_model.tcl > $(VIEWS_LOGS)/model_$*.log 2>&1 \
 	  || { tail -5 $(VIEWS_LOGS)/model_$*.log; rm -f $@; exit 1; }
 
-$(VIEWS_DIR)/bfe_pins.csv: $(VIEWS_DEF) $(LAYOUT_PIN_ORDER) flow/pin_table.py flow/pin_order.py
+$(VIEWS_DIR)/$(TOP)_pins.csv: $(VIEWS_DEF) $(LAYOUT_PIN_ORDER) flow/pin_table.py flow/pin_order.py
 	mkdir -p $(@D)
 	$(PYTHON) flow/pin_table.py --def $(VIEWS_DEF) --pin-order $(LAYOUT_PIN_ORDER) --out $@
 
 # ports, directions and pin positions of the views against each other
 .PHONY: check-views
-check-views: $(VIEWS_DIR)/bfe.lef $(VIEWS_MODELS) $(VIEWS_NETLISTS) $(VIEWS_DIR)/bfe_pins.csv flow/check_views.py
-	$(PYTHON) flow/check_views.py --pins $(VIEWS_DIR)/bfe_pins.csv --lef $(VIEWS_DIR)/bfe.lef --liberty $(VIEWS_MODELS) \
-	  --netlist $(VIEWS_DIR)/bfe.v --physical-netlist $(VIEWS_DIR)/bfe_physical.v \
+check-views: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_MODELS) $(VIEWS_NETLISTS) $(VIEWS_DIR)/$(TOP)_pins.csv flow/check_views.py
+	$(PYTHON) flow/check_views.py --top $(TOP) --pins $(VIEWS_DIR)/$(TOP)_pins.csv --lef $(VIEWS_DIR)/$(TOP).lef --liberty $(VIEWS_MODELS) \
+	  --netlist $(VIEWS_DIR)/$(TOP).v --physical-netlist $(VIEWS_DIR)/$(TOP)_physical.v \
 	  --clock core_clk --clock reg_clk --held scan_en --held scan_mode
 
 # the timing models against the routed block's own timing, in one session for
@@ -116,7 +116,7 @@ check-views: $(VIEWS_DIR)/bfe.lef $(VIEWS_MODELS) $(VIEWS_NETLISTS) $(VIEWS_DIR)
 VIEWS_COMPARISON := $(VIEWS_DIR)/timing_model
 VIEWS_TECH_LEF = $(shell $(ORFS) print-TECH_LEF | sed -n 's/^[A-Z_]*: //p')
 
-$(VIEWS_COMPARISON)/block_%.txt: $(VIEWS_DIR)/models/%/bfe_func_without_drivers.sdc $(VIEWS_ODB) $(VIEWS_WIRES) \
+$(VIEWS_COMPARISON)/block_%.txt: $(VIEWS_DIR)/models/%/$(TOP)_func_without_drivers.sdc $(VIEWS_ODB) $(VIEWS_WIRES) \
   flow/compare_timing_model.tcl flow/views.tcl
 	mkdir -p $(@D) $(VIEWS_LOGS)
 	SIGNOFF_ROLE=$(VIEWS_ROLE_$*) COMPARE_SIDE=block VIEWS_ODB=$(VIEWS_ODB) VIEWS_CORNER=$* VIEWS_MODEL_SDC=$< COMPARE_FIGURES=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -125,10 +125,10 @@ $(VIEWS_COMPARISON)/block_%.txt: $(VIEWS_DIR)/models/%/bfe_func_without_drivers.
 	  $(VIEWS_RUN) flow/compare_timing_model.tcl > $(VIEWS_LOGS)/compare_block_$*.log 2>&1 \
 	  || { tail -5 $(VIEWS_LOGS)/compare_block_$*.log; rm -f $@; exit 1; }
 
-$(VIEWS_COMPARISON)/model_%.txt: $(VIEWS_COMPARISON)/block_%.txt $(VIEWS_DIR)/bfe_%.lib $(VIEWS_DIR)/bfe.lef \
-  $(VIEWS_DIR)/models/%/bfe_func_without_drivers.sdc flow/compare_timing_model.tcl flow/views.tcl
-	SIGNOFF_ROLE=$(VIEWS_ROLE_$*) COMPARE_SIDE=model VIEWS_CORNER=$* VIEWS_MODEL_SDC=$(VIEWS_DIR)/models/$*/bfe_func_without_drivers.sdc \
-	COMPARE_MODEL=$(VIEWS_DIR)/bfe_$*.lib COMPARE_LEF=$(VIEWS_DIR)/bfe.lef COMPARE_TECH_LEF=$(VIEWS_TECH_LEF) \
+$(VIEWS_COMPARISON)/model_%.txt: $(VIEWS_COMPARISON)/block_%.txt $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP).lef \
+  $(VIEWS_DIR)/models/%/$(TOP)_func_without_drivers.sdc flow/compare_timing_model.tcl flow/views.tcl
+	SIGNOFF_ROLE=$(VIEWS_ROLE_$*) COMPARE_SIDE=model VIEWS_CORNER=$* VIEWS_MODEL_SDC=$(VIEWS_DIR)/models/$*/$(TOP)_func_without_drivers.sdc \
+	COMPARE_MODEL=$(VIEWS_DIR)/$(TOP)_$*.lib COMPARE_LEF=$(VIEWS_DIR)/$(TOP).lef COMPARE_TECH_LEF=$(VIEWS_TECH_LEF) \
 	COMPARE_FIGURES=$< COMPARE_TABLE=$@ \
 	  $(VIEWS_RUN) flow/compare_timing_model.tcl > $(VIEWS_LOGS)/compare_model_$*.log 2>&1 \
 	  || { tail -5 $(VIEWS_LOGS)/compare_model_$*.log; rm -f $@; exit 1; }
