@@ -28,6 +28,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+# egress clock balance, where the level asks for it
+if { [info exists ::env(BFE_EGRESS_BALANCE)] && $::env(BFE_EGRESS_BALANCE) } {
+  source $::env(BFE_FLOW_DIR)/egress_balance.tcl
+}
+
 # Hold and setup left by routing are judged on extracted wires, and only a
 # clock group that misses is repaired.
 set setup_misses 0

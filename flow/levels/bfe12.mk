@@ -36,3 +36,7 @@ $(LEVEL_SRC)/sources.txt: eco/lane_disable.patch flow/level_sources.py $(LEVEL_C
 	find $(LEVEL_SRC) -type f | sort > $@
 
 $(SYNTH_RTL) $(E2_HOLD_BENCH) $(SCAN_BENCH) $(LEVEL_SRC)/tests/xcheck/bfe_xcheck_tb.sv: $(LEVEL_SRC)/sources.txt ;
+
+# The routed ECO brings the egress registers to the mean clock arrival (see
+# flow/egress_balance.tcl); release 1.0 keeps its routed tree as released.
+export BFE_EGRESS_BALANCE := 1
