@@ -129,7 +129,7 @@ $(LAYOUT_RESULTS)/5_2_route_vias.spef: $(LAYOUT_RESULTS)/5_2_route.def flow/extr
 	  || { tail -5 $(@:.spef=.log); rm -f $@; exit 1; }
 
 $(LAYOUT_RESULTS)/5_3_eco.odb: $(LAYOUT_RESULTS)/5_2_route.odb $(LAYOUT_RESULTS)/5_2_route_vias.spef flow/eco.tcl \
-  flow/gap_parity.tcl $(LAYOUT_STAGE_SCRIPTS)
+  flow/gap_parity.tcl flow/egress_balance.tcl $(LEVEL_FILE) $(LAYOUT_STAGE_SCRIPTS)
 	BFE_ECO_SPEF=$(LAYOUT_RESULTS)/5_2_route_vias.spef $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco
 
 $(LAYOUT_RESULTS)/5_4_fill.odb: $(LAYOUT_RESULTS)/5_3_eco.odb flow/fill.tcl flow/config.mk
