@@ -78,4 +78,4 @@ export MIN_CLK_ROUTING_LAYER = M5
 # routing ECO
 # Hold left after routing is repaired to a margin of 5 ps on wires extracted
 # with the vias' resistance, as sign-off extracts them.
-export BFE_ECO_HOLD_MARGIN = 5
+export BFE_ECO_HOLD_MARGIN ?= 5

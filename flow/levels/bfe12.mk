@@ -40,3 +40,8 @@ $(SYNTH_RTL) $(E2_HOLD_BENCH) $(SCAN_BENCH) $(LEVEL_SRC)/tests/xcheck/bfe_xcheck
 # The routed ECO brings the egress registers to the mean clock arrival (see
 # flow/egress_balance.tcl); release 1.0 keeps its routed tree as released.
 export BFE_EGRESS_BALANCE := 1
+
+# The sign-off read hold 4 ps under the ECO's own extraction on the first
+# balanced layout (+0.9 ps against a 5 ps margin), so the derivative repairs
+# to 10 ps.
+export BFE_ECO_HOLD_MARGIN := 10
