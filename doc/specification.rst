@@ -16,7 +16,9 @@ yield-approved cell list at 1.1 GHz, with ten ``fakeram7_256x256`` macros and
 
 Release 1.1 adds the lane-disable register ``LANE_DIS`` and a revision number in
 ``ID``, as a functional ECO on the routed layout of release 1.0 (197 cells
-added). Its plan and implementation are in the document Lane disable. The rest
+added). Its plan and implementation are in the document Lane disable. Release
+1.2 (``bfe12``) has the function of release 1.1 at 12 lanes, laid out on an
+outline of its own, and its plan is in the document 12-lane derivative. The rest
 of this document describes release 1.0, which release 1.1 keeps.
 
 Units
@@ -259,6 +261,12 @@ below are those of the first synthesis and placement at 10 lanes (run
    * - band heights
      - 18.60, 84.00 and 31.32 um
      - north, macro and south bands from the cell area that each holds
+   * - lane channel
+     - 38.83 um
+     - the channel cells of both lanes at 13% of the channel
+   * - cells after placement repair
+     - 51,455, 8,600 um2
+     - scan registers, repair buffers and the ``scan_en`` tree added
 
 The plan started from about 50,000 placed cells. The routed block at 10 lanes
 holds 54,671 cells besides taps, fill and the macros (run ``route-hold-cause``),
@@ -287,12 +295,6 @@ Of the hold buffers, 2,203 serve functional paths (most of them the ingress
 inputs and the pairs' E3-to-E4 chunk delay), 203 the egress outputs and 123 scan
 hops, ports and clock-gate enables. ``flow/final.tcl`` reports the origins by the
 names that each step gives its cells.
-   * - lane channel
-     - 38.83 um
-     - the channel cells of both lanes at 13% of the channel
-   * - cells after placement repair
-     - 51,455, 8,600 um2
-     - scan registers, repair buffers and the ``scan_en`` tree added
 
 The outline is fixed at RTL freeze. The floorplan script derives band heights
 and channel widths from ``LANES`` and the synthesized area of each band.
