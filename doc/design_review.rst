@@ -356,3 +356,98 @@ pipeline, the command channel, both resets, scan and the new cells' timing.
 
 The testbench of the patch found no fault of the patched RTL. Its weaknesses
 are listed in the verification document.
+
+12-lane derivative
+------------------
+
+The plan of ``bfe12`` (12-lane derivative) was reviewed against the
+requirements and the specification alone, with the placement figures of run
+``place-bfe12``. The reviewer recomputed the outline, pin and band figures,
+the chain and broadcast budgets, the scan chains and the bump map, and found
+the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - B12-1
+     - serious
+     - The plan named E4 of lane 6 as the worst union-chain start after
+       placement. If the chain ran from lane 6 outwards and back, lane 6 would
+       cross 440 um to the residual unit, against the budget of 300 um.
+     - The RTL's chains run from lanes 0 and 11 towards the centre (lanes 5 and
+       6 end them). Flat synthesis re-associates the OR terms into AND4 and
+       AND5 trees, so the depth and the worst start of the netlist differ from
+       the RTL's. The plan now states the chains' depth as the RTL's and takes
+       the routed slack of every lane's E4 to E5 as the measure. No RTL change.
+     - worst union-chain setup at SS on the sign-off parasitics, +78.1 ps
+       (``make bfe12-paths``, run ``signoff-bfe12``)
+   * - B12-2
+     - serious
+     - At 10 lanes the chains met by +25.1 ps only after repair at global
+       route. One more OR level and 30 um more wire to the end channels leave
+       an expected -6 to +2 ps at 12 lanes, with no fallback in the plan.
+     - The chains are repaired on the global routes as at 10 lanes, and the
+       routed figure decides. A pairwise OR in each channel, as a patch of the
+       derivative's copy, was kept as the fallback and was not needed.
+     - global route and routed timing of run ``route-bfe12``; sign-off slack of
+       run ``signoff-bfe12``
+   * - B12-3
+     - serious
+     - The port register skew of release 1.1 had 2.7 ps of margin. Scaled by
+       the longer strip, 42.8 ps becomes 44.6 to 46.8 ps, over the bound of
+       45.45 ps (5% of 909 ps) at the upper end, and the plan set no target
+       and read SS only.
+     - Confirmed: the first routed layout read 45.13 ps at SS, with the E6 and
+       skid registers 42 and 37 ps before the mean. The routed ECO now brings
+       the registers of each gate that ``eg_ready`` enables within 8 ps of the
+       mean arrival by buffers on the gate's clock input
+       (``flow/egress_balance.tcl``). The bound is stated as 45.45 ps at SS, TT
+       and FF.
+     - sign-off port skew in run ``signoff-bfe12``: 42.2, 39.0 and 37.4 ps at
+       SS, TT and FF
+   * - B12-4
+     - minor
+     - The routed growth of 10 lanes (1.06 to 1.075 times the placed count)
+       gives 64,500 to 65,200 routed cells at 12 lanes, not about 63,000.
+     - The plan gives about 65,000 with its derivation. The ceiling of 126,000
+       holds.
+     - routed cell count of run ``route-bfe12-margin`` (66,044)
+   * - B12-5
+     - minor
+     - The ideal channel of 29.251 um and the end macro 0.014 um inside the
+       core edge cannot both hold with lane 0 at x = 1.080 um.
+     - Macros snap to the site grid, so the narrowest placed channel is
+       29.228 um and lane 11 ends at x = 586.372 um. The plan gives the placed
+       figures.
+     - floorplan check on the placed and the routed layout
+   * - B12-6
+     - minor
+     - Half the strip (292.7 um) is not a bound on the chain's wire: from lane
+       0's E4 beside ``rd_out`` to the residual at the south centre the
+       Manhattan length is 250 to 316 um.
+     - The plan quotes the Manhattan length and takes the routed slack as the
+       measure.
+     - worst union-chain setup at SS, as for B12-1
+   * - B12-7
+     - minor
+     - Macro power per um of strip rises 9.7% while the bumps keep their
+       pitch, so a drop near 2% is not assured; about 2.2% is expected.
+     - The plan states the 6 mW a macro that the analysis takes and expects
+       about 2.2%.
+     - static IR drop of run ``signoff-bfe12``: 2.06% on ``VSS``, 1.62% on
+       ``VDD``
+   * - B12-8
+     - minor
+     - ``advance`` reaches pair 0's macro selects and the north band's clock
+       gates over 270 to 400 um, and the synchronized core reset reaches all
+       114 clock-gate enables, with no budget or figure in the plan.
+     - Both are added to the plan's paths, with their routed slack.
+     - worst setup from ``advance`` (+166.1 ps, to lane 0's ``ce_in``) and from
+       the core reset (+134.1 ps, to a gate enable) at SS, ``make bfe12-paths``
+       on run ``signoff-bfe12``

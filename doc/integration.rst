@@ -960,6 +960,547 @@ differed. They have since been replaced by the models of run
 ``route-hold-cause``, which are byte for byte equal to the built ones, but no
 sign-off run has repeated the check on them.
 
+Release 1.2, the 12-lane derivative
+-----------------------------------
+
+Release 1.2 is ``bfe12``, the function of release 1.1 at 12 lanes with one macro
+for each lane, laid out from its own synthesis on an outline of its own
+(12-lane derivative). ``LANE_DIS`` is 12 bits wide and ``ID`` reads 0xBFE0_010C.
+Everything that this section does not list is as for ``bfe`` release 1.1: the
+port budgets, the drivers and loads, the constraints of each mode with their
+exceptions, the reset and clock rules, the keep-outs, the orientations allowed
+and the rest of the register map.
+
+The figures of ``bfe12`` come from the routed layout of run
+``route-bfe12-margin`` (``6_final.odb`` with its DEF and GDS), from the views
+that ``make bfe12-views`` built from it, and from the sign-off run
+``signoff-bfe12`` where a table says so. The figures of ``bfe`` are those of the
+sections above.
+
+Outline of bfe12
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``bfe12``
+     - ``bfe``
+   * - die
+     - 587.466 um x 148.500 um, origin at the lower left corner
+     - 537.354 um x 136.080 um
+   * - die area
+     - 87,238.7 um2
+     - 73,123.1 um2
+   * - core
+     - 585.306 um x 146.340 um (85,653.7 um2), from (1.080, 1.080) to
+       (586.386, 147.420) um
+     - 535.194 um x 133.920 um, from (1.080, 1.080) to (536.274, 135.000) um
+   * - rows of the ``asap7sc7p5t`` site
+     - 542
+     - 496
+   * - aspect ratio, die and core
+     - 3.96 and 4.00 to 1
+     - 3.95 and 4.00 to 1
+   * - south, macro and north bands
+     - 39.96, 84.00 and 22.38 um
+     - 31.32, 84.00 and 18.60 um
+   * - macros inside
+     - 12 ``fakeram7_256x256`` in one row from y = 41.040 um to 125.040 um
+     - 10, from y = 32.400 um to 116.400 um
+
+The macros stand in six facing pairs. Each pair faces a channel of about
+29.25 um, and neighboring pairs stand back to back, about 2.2 um apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - x of the lower left corner (um)
+     - orientation
+   * - 0, 2, 4, 6, 8, 10
+     - 1.080, 98.982, 196.884, 294.840, 392.742, 490.644
+     - MY (``FN`` in the DEF)
+   * - 1, 3, 5, 7, 9, 11
+     - 63.558, 161.514, 259.416, 357.318, 455.220, 553.122
+     - R0 (``N`` in the DEF)
+
+An MY copy maps x to 587.466 um less x. The die width leaves the same remainder
+of the M5 pitch as that of ``bfe``, so the M5 pins of an R0 copy again lie
+0.012 um past a multiple of 0.048 um from its origin and those of an MY copy
+0.030 um past one.
+
+Pins of bfe12
+~~~~~~~~~~~~~
+
+The pins are placed from ``flow/pin_order_bfe12.csv``, which
+``flow/floorplan.py --write-pin-order`` writes with ``--lanes 12``. It has 12
+lane data groups, widens ``eg_copy`` to ``eg_copy[0:11]``, and puts the egress
+control and residual group between lanes 5 and 6. Both neighbors must follow
+this file and not ``flow/pin_order.csv``. The chip takes the pin positions from
+``views/release-1.2/bfe12_pins.csv``, which lists the 3,719 signal pins (332
+inputs and 3,387 outputs) in that order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pitch
+     - pin centres
+     - pins of ``bfe12``
+     - pins of ``bfe``
+   * - north
+     - M5
+     - 0.144 um
+     - y = 148.458 um
+     - 268
+     - 268
+   * - south
+     - M5
+     - 0.144 um
+     - y = 0.042 um
+     - 3,346
+     - 2,832
+   * - east
+     - M4
+     - 0.192 um
+     - x = 587.424 um
+     - 105
+     - 105
+
+Positions are pin centres from the lower left corner of an R0 copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - edge
+     - pins
+     - first pin
+     - last pin
+     - first position (um)
+     - last position (um)
+   * - ingress
+     - north
+     - 268
+     - ``in_valid``
+     - ``in_data[255]``
+     - x 274.524
+     - x 312.972
+   * - lane 0 data
+     - south
+     - 256
+     - ``eg_data[0]``
+     - ``eg_data[255]``
+     - x 1.068
+     - x 37.836
+   * - lane 1 data
+     - south
+     - 256
+     - ``eg_data[256]``
+     - ``eg_data[511]``
+     - x 61.836
+     - x 98.556
+   * - lane 2 data
+     - south
+     - 256
+     - ``eg_data[512]``
+     - ``eg_data[767]``
+     - x 99.132
+     - x 135.852
+   * - lane 3 data
+     - south
+     - 256
+     - ``eg_data[768]``
+     - ``eg_data[1023]``
+     - x 159.804
+     - x 196.524
+   * - lane 4 data
+     - south
+     - 256
+     - ``eg_data[1024]``
+     - ``eg_data[1279]``
+     - x 197.100
+     - x 233.820
+   * - lane 5 data
+     - south
+     - 256
+     - ``eg_data[1280]``
+     - ``eg_data[1535]``
+     - x 257.676
+     - x 294.396
+   * - egress control and residual
+     - south
+     - 274
+     - ``eg_valid``
+     - ``eg_resid[255]``
+     - x 294.972
+     - x 334.284
+   * - lane 6 data
+     - south
+     - 256
+     - ``eg_data[1536]``
+     - ``eg_data[1791]``
+     - x 334.860
+     - x 371.580
+   * - lane 7 data
+     - south
+     - 256
+     - ``eg_data[1792]``
+     - ``eg_data[2047]``
+     - x 372.156
+     - x 408.876
+   * - lane 8 data
+     - south
+     - 256
+     - ``eg_data[2048]``
+     - ``eg_data[2303]``
+     - x 409.452
+     - x 446.172
+   * - lane 9 data
+     - south
+     - 256
+     - ``eg_data[2304]``
+     - ``eg_data[2559]``
+     - x 453.516
+     - x 490.236
+   * - lane 10 data
+     - south
+     - 256
+     - ``eg_data[2560]``
+     - ``eg_data[2815]``
+     - x 490.812
+     - x 527.532
+   * - lane 11 data
+     - south
+     - 256
+     - ``eg_data[2816]``
+     - ``eg_data[3071]``
+     - x 549.660
+     - x 586.380
+   * - register port
+     - east
+     - 83
+     - ``cfg_req``
+     - ``cfg_rdata[31]``
+     - y 147.228
+     - y 131.484
+   * - register clock and scan
+     - east
+     - 4
+     - ``reg_clk``
+     - ``scan_out[7]``
+     - y 131.292
+     - y 130.716
+   * - core clock
+     - east
+     - 4
+     - ``core_clk``
+     - ``scan_mode``
+     - y 39.756
+     - y 39.180
+   * - core scan
+     - east
+     - 14
+     - ``scan_in[0]``
+     - ``scan_out[6]``
+     - y 38.988
+     - y 36.492
+
+The order inside each group is that of ``bfe``, with ``eg_copy[0:11]`` after
+``eg_err`` in the egress control and residual group. The east pins keep their
+order and follow their bands, the north band group 12.432 um higher and the
+south band group 8.640 um higher than in ``bfe``. The ingress group spans
+38.448 um as before. In an MY copy it runs from ``in_data[255]`` at
+x = 274.494 um to ``in_valid`` at x = 312.942 um.
+
+Not every lane's data group lies under its macro. The egress control and
+residual group starts at the west edge of the lane 6 macro, so the data
+groups of lanes 6, 7 and 8 lie 41.8, 16.6 and 18.4 um east of the centres of
+their macros. Every other group lies within 2 um of its macro's centre. The pins
+of lane 0 keep the uneven spacing of ``bfe`` (0.096, 0.144 or 0.192 um), and
+every other group keeps the 0.144 um pitch. The replication engine must take
+every position from the pin table.
+
+Power grid and bumps of bfe12
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is built by ``flow/pdn.tcl`` as for ``bfe``, with the same layers,
+widths and pitches, and only the number of straps follows the outline.
+The supply pins are 54 ``VSS`` M9 straps from x = 5.080 um to 577.480 um and 54
+``VDD`` M9 straps from x = 7.680 um to 580.080 um, each set at a pitch of
+10.8 um and each strap running from y = 1.071 um to y = 147.429 um.
+
+The bump points in ``[power]`` of ``signoff/bfe12.toml`` are written by
+``flow/bump_points.py`` from the layout's DEF by the rule of ``bfe``. Each rail
+has a bump every 50 um in both directions, the ``VDD`` bumps 25 um along the
+strip from the ``VSS`` bumps, and each bump lands on the M9 strap of its rail
+nearest to it. The script gives the same points on the DEF of run
+``route-bfe12-margin``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - strap x (um)
+     - rows y (um)
+     - feed points of ``bfe12``
+     - feed points of ``bfe``
+   * - ``VDD``
+     - 29.28, 72.48, 126.48, 169.68, 223.68, 277.68, 320.88, 374.88, 428.88,
+       472.08, 526.08, 580.08
+     - 18, 68, 118
+     - 36
+     - 33
+   * - ``VSS``
+     - 48.28, 102.28, 145.48, 199.48, 253.48, 296.68, 350.68, 404.68, 447.88,
+       501.88, 545.08
+     - 18, 68, 118
+     - 33
+     - 30
+
+The columns of ``bfe`` are kept, and one column is added on each rail
+(``VDD`` at x = 580.08 um, ``VSS`` at x = 545.08 um). The rows are those of
+``bfe``, so the north edge lies 30.5 um above the top row instead of 18.1 um.
+
+Clocks of bfe12
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - position
+     - pin capacitance at SS, TT and FF (fF)
+     - ``bfe``, position and capacitance
+   * - ``core_clk``
+     - east, y = 39.756 um, M4
+     - 2.58, 2.76, 3.04
+     - y = 31.116 um, 3.04, 3.22, 3.50 fF
+   * - ``reg_clk``
+     - east, y = 131.292 um, M4
+     - 6.42, 6.60, 6.88
+     - y = 118.860 um, 3.96, 4.14, 4.41 fF
+
+The insertion delays below are read from the kept timing models, at a rising
+edge and zero slew as under Insertion delay. The derated figures apply the
+chip's 0.95 and 1.05.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - ``bfe12`` model, early and late (ps)
+     - ``bfe12`` model derated, early and late (ps)
+     - ``bfe`` model, early and late (ps)
+   * - ``core_clk``
+     - SS
+     - 325.6, 497.8
+     - 309.3, 522.7
+     - 220.6, 435.5
+   * - ``core_clk``
+     - TT
+     - 250.8, 385.5
+     - 238.3, 404.8
+     - 176.2, 341.5
+   * - ``core_clk``
+     - FF
+     - 207.5, 325.1
+     - 197.1, 341.3
+     - 150.3, 288.5
+   * - ``reg_clk``
+     - SS
+     - 182.2, 197.3
+     - 173.1, 207.2
+     - 169.1, 188.8
+   * - ``reg_clk``
+     - TT
+     - 138.4, 149.5
+     - 131.4, 157.0
+     - 133.0, 145.3
+   * - ``reg_clk``
+     - FF
+     - 112.8, 122.0
+     - 107.1, 128.1
+     - 110.5, 120.3
+
+At SS the early ``core_clk`` figure is 105 ps and the late one 62 ps later
+than in ``bfe``. The models' minimum period of ``core_clk`` is 859.4 ps at SS,
+617.8 ps at TT and 514.5 ps at FF (826.5, 596.1 and 498.7 ps in ``bfe``), an
+estimate, since it rests on paths through the macros.
+
+As in ``bfe``, the port budgets count from the mean clock arrival at the block's
+registers, and the SDC views name one register near the mean as the reference
+of every port delay. In ``bfe12`` these are
+``g_pair[5].u_pair.e2_chunk[17]$_DFF_P_/CLK`` on ``core_clk`` and
+``u_regs.cfg_rdata[4]$_DFF_P_/CLK`` on ``reg_clk``.
+
+Scan of bfe12
+~~~~~~~~~~~~~
+
+The 19,246 registers of ``bfe12`` are stitched into 8 chains as in ``bfe``. The
+lengths are those of ``scan_chains.csv`` of the layout, and the logical netlist
+holds the same chains in the same order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - registers
+     - ``scan_in`` at y (um)
+     - ``scan_out`` at y (um)
+     - registers in ``bfe`` release 1.1
+   * - 0
+     - ``core_clk``
+     - 2,703
+     - 38.988
+     - 38.796
+     - 2,335
+   * - 1
+     - ``core_clk``
+     - 2,703
+     - 38.604
+     - 38.412
+     - 2,288
+   * - 2
+     - ``core_clk``
+     - 2,703
+     - 38.220
+     - 38.028
+     - 2,292
+   * - 3
+     - ``core_clk``
+     - 2,703
+     - 37.836
+     - 37.644
+     - 2,285
+   * - 4
+     - ``core_clk``
+     - 2,703
+     - 37.452
+     - 37.260
+     - 2,285
+   * - 5
+     - ``core_clk``
+     - 2,703
+     - 37.068
+     - 36.876
+     - 2,285
+   * - 6
+     - ``core_clk``
+     - 2,697
+     - 36.684
+     - 36.492
+     - 2,281
+   * - 7
+     - ``reg_clk``
+     - 331
+     - 130.908
+     - 130.716
+     - 331
+
+Traced through the logical netlist, every chain of ``bfe12`` has an odd number
+of inversions, as in ``bfe``, so a bit leaves ``scan_out`` inverted.
+
+Views of release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+The cell name is ``bfe12`` in every view. ``make bfe12-views`` writes the
+hand-off views into ``build/bfe12/views`` by the rules of ``bfe``. The abstract,
+the three timing models and the pin table are kept in ``views/release-1.2``,
+byte for byte equal to the built ones, and the chip takes those. The other
+views are handed over from ``build/bfe12/views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - kept in ``views/release-1.2``
+   * - layout
+     - ``bfe12.gds``
+     - no
+   * - abstract
+     - ``bfe12.lef``
+     - yes
+   * - logical netlist, 66,056 instances with the 12 macros
+     - ``bfe12.v``
+     - no
+   * - physical netlist, 239,604 instances with taps, fillers and decaps
+     - ``bfe12_physical.v``
+     - no
+   * - parasitics
+     - ``bfe12_slow.spef``, ``bfe12_fast.spef``
+     - no
+   * - timing models at SS, TT and FF
+     - ``bfe12_ss.lib``, ``bfe12_tt.lib``, ``bfe12_ff.lib``
+     - yes
+   * - constraints of modes ``func`` and ``shift``
+     - ``bfe12_func.sdc``, ``bfe12_shift.sdc``
+     - no
+   * - pin table
+     - ``bfe12_pins.csv``
+     - yes
+
+Figures of bfe12
+~~~~~~~~~~~~~~~~
+
+The figures of ``bfe12`` are those of the sign-off run ``signoff-bfe12`` on the
+layout of run ``route-bfe12-margin``, and those of ``bfe`` of release 1.1 (run
+``signoff-eco``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``bfe12``
+     - ``bfe`` release 1.1
+     - limit
+   * - setup slack at SS, mode ``func``
+     - +37.2 ps
+     - +31.8 ps
+     - at least 0
+   * - hold slack at FF, mode ``func``
+     - +2.4 ps
+     - +6.2 ps
+     - at least 0
+   * - port register skew, ``core_clk`` at SS
+     - 42.2 ps
+     - 42.8 ps
+     - at most 45.45 ps
+   * - static IR drop, 6 mW a macro
+     - 2.06%
+     - 2.00%
+     - at most 3% on each rail
+   * - power at TT, mode ``func``, sign-off workload
+     - 118.6 mW
+     - 99.7 mW
+     -
+   * - standard cells besides taps, fillers and decaps
+     - 66,044 (run ``route-bfe12-margin``)
+     - 54,868
+     -
+   * - SLVT share of instances
+     - 5.43%, 3,589 of 66,044 (run ``route-bfe12-margin``)
+     - 4.35%
+     - at most 35%
+   * - die area
+     - 87,238.7 um2
+     - 73,123 um2
+     -
+
+The cell count and the SLVT share of ``bfe12`` come from ``flow/check_cells.py``
+on the DEF of run ``route-bfe12-margin``, which found no cell outside the
+approved list.
+
+The comparison of the timing models with the block's own timing (``make
+bfe12-compare-timing-model``) on the layout of run ``route-bfe12-margin`` found
+28 arcs a corner within 2 ps, and the insertion delays of the block equal the
+derated figures of the models within 0.01 ps.
+
 Known limits
 ------------
 

@@ -28,3 +28,8 @@ eco-nearest-gate,92e5d48,10,ECO repair,-52.0,,-83.0,,0,9063,54944,own gates in t
 eco-lane-disable,cf84731,10,GDS,24.5,0,-0.3,,0,9063,54868,own gates with the enable and clock of their released twin; via extraction before repair; 10 hold buffers; 197 cells added; release 1.1 layout
 signoff-eco,cf84731,10,sign-off,31.8,0,6.2,,0,9063,54868,bfe_eco SIGNOFF PASS and figures recorded; 197 added 0 moved 0 resized; IR 2.00%; power 99.7 mW
 release-1.1,31e0f5c,10,sign-off,31.8,0,6.2,,0,9063,54868,make signoff with the release bars from an empty build folder: SIGNOFF PASS for bfe and bfe_eco and own checks pass on both layouts; 72 minutes
+place-bfe12,eebf4b2,12,placement repair,88.8,0,-10.5,,,10189.5,60691,first placement of bfe12 on its outline from 48% of its first synthesis (46116 cells); ideal clocks; hold left for the tree
+route-bfe12,eebf4b2,12,GDS,15.9,0,2.6,59 edges over adjusted capacity with free tracks,0,11253,71098,global route -228.1 before and -46.0 after repair; routed ECO put 7617 hold buffers on egress pins; sign-off port skew 45.13 ps and hold -7.2 ps at FF; not taken
+route-bfe12-balanced,90b162d,12,GDS,22.2,0,0.4,,0,10715,64812,egress gates brought to the mean arrival by 3 clock buffers; 1328 ECO hold buffers; sign-off setup +40.1 hold +0.9 port skew 38.7 ps; not taken for its hold margin
+route-bfe12-margin,c5fe2d6,12,GDS,15.3,0,2.8,,0,10804,66044,routed ECO hold margin 10 ps; 2560 ECO hold buffers; release 1.2 layout
+signoff-bfe12,c5fe2d6,12,sign-off,37.2,0,2.4,,0,10804,66044,all checks pass (faults again with the placed DEF present); port skew 42.2 ps SS; IR 2.06%; power 118.6 mW; figures recorded

@@ -14,6 +14,21 @@ bfe,setup_slack_ns,0.022869
 bfe,synth_cells,39475
 bfe,timed_endpoints,92969
 bfe,wire_length_um,1.03107e+06
+bfe12,bench_chunk_rate_pct,100
+bfe12,bench_copy_latency_cycles,6
+bfe12,cell_area_um2,10804
+bfe12,core_area_um2,85653.7
+bfe12,die_area_um2,87238.7
+bfe12,excepted_endpoints,41432
+bfe12,exceptions,11
+bfe12,hold_slack_ns,0.002353
+bfe12,max_delays_ns,10.909
+bfe12,period_ns,0.909
+bfe12,power_mw,118.586
+bfe12,setup_slack_ns,0.037245
+bfe12,synth_cells,46104
+bfe12,timed_endpoints,109729
+bfe12,wire_length_um,1.22489e+06
 bfe_eco,bench_chunk_rate_pct,100
 bfe_eco,bench_copy_latency_cycles,6
 bfe_eco,cell_area_um2,9063.02

@@ -8,6 +8,12 @@ the residual and, on the last beat, the copy vector to the replication engine
 at one beat a cycle. It is one flat hardened block in the ASAP7 kit, on the
 yield-approved cell list, at 1.1 GHz, with ten `fakeram7_256x256` macros.
 
+Release 1.2 is the 12-lane derivative `bfe12`: the function of release 1.1 at
+the 12 lanes of the requirements, with twelve macros and a 12-bit copy vector,
+laid out from its own synthesis on its own outline of 587.466 um by 148.5 um
+(doc/bfe12.rst). It is built from `rtl/` with the lane-disable patch applied to
+a copy at `LANES` = 12, in `build/bfe12` (`make bfe12-TARGET`).
+
 Release 1.1 adds the lane-disable register `LANE_DIS` (0x0440), which stops
 the copies to a neighbor in one register write, and revision 1 in `ID`. It is a
 functional ECO on the routed layout of release 1.0: a patch to a copy of the
@@ -29,12 +35,19 @@ before the ECO (`signoff/bfe.toml`); its views are kept in
 
 ![routed layout](runs/bfe_route.png)
 
-Routed layout (run `route-hold-cause`): ingress pins at the north centre, the
-macros in facing pairs around the lane channels, egress pins under their lanes
-on the south edge, and the register port, clocks, resets and scan pins on the
-east edge.
+Routed layout of `bfe` (run `route-hold-cause`): ingress pins at the north
+centre, the macros in facing pairs around the lane channels, egress pins under
+their lanes on the south edge, and the register port, clocks, resets and scan
+pins on the east edge.
+
+![routed layout of bfe12](runs/bfe12_route.png)
+
+Routed layout of `bfe12` (run `route-bfe12-margin`, the picture of
+`make bfe12-final` reduced to 32 colours): six macro pairs across the strip.
 
 ## Targets
+
+### bfe (releases 1.0 and 1.1)
 
 Figures from the sign-off run of release 1.1 (run `signoff-eco`, commit
 cf84731, repeated exactly by the release run at 31e0f5c) on the ECO's layout of
@@ -45,7 +58,7 @@ run `eco-lane-disable`, unless the last column names another.
 | `core_clk` setup at SS (0.63 V, 100 C), 5% OCV, 27 ps uncertainty | slack >= 0 at 909 ps | +31.8 ps (TT +170.9, FF +242.8) | sign-off slack |
 | hold at SS and FF, 8 ps uncertainty | slack >= 0 | +20.7 ps at SS, +6.2 ps at FF | sign-off slack |
 | ingress, egress and register port budgets | 400 ps, 360 ps, 5 ns each way | met in both modes (egress output hold +34.9 ps at FF) | sign-off sdc and slack |
-| port register skew, `core_clk` at SS | at most 45.5 ps | 42.8 ps | sign-off clocks |
+| port register skew, `core_clk` (the sign-off's bound, 5% of the period, at every corner) | at most 45.45 ps | 42.8 ps at SS, 2.65 ps under the bound | sign-off clocks |
 | scan enable in shift mode | timed at 10 ns | setup +3,732 ps at SS, hold +66.9 ps at FF | sign-off slack, `make paths` |
 | last chunk to copy vector without backpressure | at most 6 cycles | 6 | sign-off bench and goals |
 | sustained rate | one chunk a cycle (100%) | 100% | sign-off bench and goals |
@@ -57,6 +70,28 @@ run `eco-lane-disable`, unless the last column names another.
 | signal layers | M1 to M7, grid on M8 and M9 | met | sign-off routing |
 | cells | about 50,000 planned | 54,868 routed (release 1.0: 54,671) | sign-off placement |
 | ECO: released cells moved, cells added | 0 moved, at most 400 added | 0 moved (0 resized or removed), 197 added | sign-off frozen and goals |
+| scan, all chains shift | 8 chains, east edge | 8 chains pass | own scan shift simulation |
+
+### bfe12 (release 1.2)
+
+Figures from the sign-off run of `bfe12` (run `signoff-bfe12`, commit
+c5fe2d6) on the layout of run `route-bfe12-margin`.
+
+| target | specification | measured | check |
+|---|---|---|---|
+| `core_clk` setup at SS, 5% OCV, 27 ps uncertainty | slack >= 0 at 909 ps | +37.2 ps (TT +159.6, FF +227.0) | sign-off slack |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +30.0 ps at SS, +2.4 ps at FF | sign-off slack |
+| ingress, egress and register port budgets | 400 ps, 360 ps, 5 ns each way | met in both modes | sign-off sdc and slack |
+| port register skew, `core_clk` (the sign-off's bound, at every corner) | at most 45.45 ps | 42.2 ps at SS, 39.0 at TT, 37.4 at FF; 3.3 ps under the bound | sign-off clocks |
+| union chains, broadcast, `advance` and core reset paths at SS | slack >= 0 | +78.1, +231.5, +166.1 and +134.1 ps | `make bfe12-paths` on the sign-off run |
+| last chunk to copy vector without backpressure | at most 6 cycles | 6 | sign-off bench and goals |
+| sustained rate | one chunk a cycle (100%) | 100% | sign-off bench and goals |
+| cells outside the approved list | 0 | 0 | own check on the routed layout |
+| SLVT share of instances | at most 35% | 5.43% | own check on the routed layout |
+| starting utilization | 48% | 48.0% | own floorplan check |
+| static IR drop, 6 mW a macro | 3% on each rail | 2.06% (`VDD` 1.62%) | sign-off ir (an estimate) |
+| die area | fixed at the first synthesis, a goal after this release | 87,238.7 um2 | own floorplan check |
+| cells | about 63,000 (the limits' estimate), at most 126,000 | 66,044 routed | sign-off size and placement |
 | scan, all chains shift | 8 chains, east edge | 8 chains pass | own scan shift simulation |
 
 The macro has a typical-corner Liberty view only. Its delays and checks are
@@ -84,23 +119,31 @@ Open, with nothing in `signoff/pending`:
   power. The sign-off command refuses a bench that reaches inside the design,
   so the rule that the bank holds in a bubble is checked by `make e2-hold`
   instead, which catches that mutant (design review V-1).
-- The port register skew of `core_clk` at SS is 42.8 ps against 45.5 ps in
-  release 1.1 (38.8 ps in release 1.0), since the packet's disable gate takes
-  its clock from the packet gate's clock net.
+- The port register skew of `core_clk` is held by the sign-off to 5% of the
+  period, 45.45 ps, at every corner. Release 1.1 measures 42.8 ps at SS, 2.65
+  ps under it (38.8 ps in release 1.0), since the packet's disable gate takes
+  its clock from the packet gate's clock net. `bfe12` measures 42.2 ps at SS,
+  3.3 ps under it, after its egress registers were brought to the mean arrival
+  on the routed tree; its ingress registers, the worst now, were not moved,
+  since that would cost the ingress inputs hold buffers.
+- Hold at FF of `bfe12` is +2.4 ps, on the input `scan_in[3]` into pair 5; the
+  routed ECO repairs to 10 ps on its own extraction, which reads such port paths
+  about 5 to 8 ps more kindly than the sign-off.
 - The flat timing of four copies at the chip was not run.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make test` | the CI run: model tests, sign-off of lock, design, bench, mutants and coverage of both releases, the E2 hold check, synthesis and its equivalence check, layout through placement repair, equivalence of the placed netlist, scan shift, the four-state reset check, the early sign-off on the placed layout, and the floorplan and cell checks |
+| `make test` | the CI run: model tests, sign-off of lock, design, bench, mutants and coverage of releases 1.1 and 1.0 and of `bfe12`, the E2 hold check, synthesis and its equivalence check, layout through placement repair, equivalence of the placed netlist, scan shift, the four-state reset check, the early sign-off on the placed layout, and the floorplan and cell checks, for `bfe` and then `bfe12` |
 | `make` | synthesis, layout to GDS and the hand-off views |
-| `make signoff` | all of the above from a clean checkout, the whole sign-off run of release 1.0 and then of release 1.1 (`SIGNOFF_FLAGS=--release` for the release bars), and the own checks on both routed layouts, the hand-off views among them |
+| `make signoff` | all of the above from a clean checkout, the whole sign-off run of release 1.0, of release 1.1 and of `bfe12` (`SIGNOFF_FLAGS=--release` for the release bars), and the own checks on the three routed layouts, the hand-off views and timing models among them |
 | `make views` | the hand-off views in `build/views/`: GDS, abstract LEF, logical and physical netlists, SPEF, Liberty at SS, TT and FF, SDC by mode and the pin table |
 | `make check-views` | ports, directions and pin positions of the views against each other |
 | `make compare-timing-model` | the timing models' arcs against the routed block's own timing at each corner |
 | `make e2-hold` | the testbench on the RTL with a check that each pair's E2 data bank holds in a bubble |
 | `make paths` | the worst macro and scan-enable paths of the signed-off layout at SS and FF |
+| `make bfe12-TARGET` | any rule above for the 12-lane derivative, in `build/bfe12` (`bfe12-bench`, `bfe12-place`, `bfe12-final`, `bfe12-views`, `bfe12-signoff-checks`, `bfe12-paths`) |
 | `make cases` | writes the directed vectors in `tests/cases/` from the reference model |
 | `make eco-src` | the sources of release 1.1: a copy in `build/eco/src` with `eco/lane_disable.patch` applied |
 | `make eco-bench` | sign-off of lock, design, bench, mutants and coverage of the patched copy (`signoff/bfe_eco.toml`) |
@@ -111,7 +154,8 @@ Open, with nothing in `signoff/pending`:
 
 `build/` is the work folder and is not kept in the repository. The abstract
 LEF, the timing models and the pin table of each release are kept in
-`views/release-1.0/` and `views/release-1.1/`.
+`views/release-1.0/`, `views/release-1.1/` and `views/release-1.2/` (cell
+`bfe12`).
 
 ## Tools
 
@@ -127,6 +171,7 @@ reference model's tests.
 - [doc/specification.rst](doc/specification.rst): the plan, its floorplan, clocking, sizes and budgets
 - [doc/interface.rst](doc/interface.rst): ports, framing, register map, table commands and resets
 - [doc/lane_disable.rst](doc/lane_disable.rst): release 1.1, the lane disable and its ECO
+- [doc/bfe12.rst](doc/bfe12.rst): release 1.2, the 12-lane derivative, its plan and closure
 - [doc/microarchitecture.rst](doc/microarchitecture.rst): the pipeline and units as built
 - [doc/verification.rst](doc/verification.rst): the test plan and its results
 - [doc/design_review.rst](doc/design_review.rst): faults found in the plan and later, and the tests that cover them
