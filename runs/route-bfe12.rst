@@ -14,9 +14,19 @@ routes the worst setup was -228.1 ps before repair and -46.0 ps after, four
 endpoints left: ``eg_ready`` to the skid gate, one union chain path and two
 ``in_first`` paths. Those read the ports against a reference register whose
 latency the global routes overstate (593 ps against about 415 ps on the
-placement estimate), and routing met them. 59 gcell edges were over their
-adjusted capacity by one track, all with free tracks. Routing ended with no
-violation and +15.3 ps of setup at SS on the router's extraction.
+placement estimate), and routing met them. The global routes after repair
+filled 58 gcell edges past their adjusted capacity, by one or two tracks and all
+with free tracks: 44 in the south band at the mouths of the channels, where the
+read data of both lanes turns down to the E6 registers, and 14 inside the
+channels (``make bfe12-final``, ``flow/congestion_map.py``)::
+
+  congestion_map: 58 gcell edges over their adjusted capacity, by at most 2 tracks;
+    {'Horizontal': 45, 'Vertical': 13}; {'south band': 44, 'macro row': 14}
+
+.. image:: bfe12_congestion.png
+
+Routing ended with no violation and +15.3 ps of setup at SS on the router's
+extraction.
 
 Hold was the finding. Before the routed ECO, 3,980 endpoints missed at FF, by
 up to 29.6 ps, most of them egress pins::
