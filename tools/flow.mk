@@ -147,9 +147,16 @@ route: $(foreach stage,5_1_grt 5_2_route 5_3_eco 5_4_fill,$(LAYOUT_RESULTS)/$(st
 
 gds: $(LAYOUT_RESULTS)/6_final.gds
 
-final: cts route $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_REPORTS)/6_final.png
+final: cts route $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_REPORTS)/6_final.png $(LAYOUT_REPORTS)/5_1_grt_congestion.png
 	$(MAKE) check-cells CHECK_CELLS_DEF=$(LAYOUT_RESULTS)/6_final.def
 
 $(LAYOUT_REPORTS)/6_final.png: $(LAYOUT_RESULTS)/6_final.def flow/route_image.tcl
 	LAYOUT_DEF=$< LAYOUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash flow/route_image.tcl > $(LAYOUT_REPORTS)/6_final_image.log 2>&1
+
+# where the global routes fill gcell edges past their adjusted capacity
+$(LAYOUT_REPORTS)/5_1_grt_congestion.png: $(LAYOUT_RESULTS)/5_1_grt.def flow/congestion_map.py
+	$(PYTHON_EXE) flow/congestion_map.py --def $< --congestion $(LAYOUT_REPORTS)/5_1_grt_congestion_repaired.rpt \
+	  --out $@ > $(@:.png=.log) 2>&1 || { cat $(@:.png=.log); rm -f $@; exit 1; }
+	cat $(@:.png=.log)
+
