@@ -577,3 +577,31 @@ Not covered in release 1.1:
   ports. A mutant that shortens it survives in other draws.
 - Survivors of other mutant draws in release 1.0 logic (stage valid resets,
   idle macro pins, a command issued after its request was cut).
+
+Release 1.2
+-----------
+
+``bfe12`` is verified from the same sources as release 1.1: the copy in
+``build/bfe12/src`` takes the lane-disable patch, 12 lanes and the top's name,
+and the model's generator writes its vectors again at 12 lanes. The testbench
+reads ``LANES`` from its own parameter, so its checks, scoreboard and random
+traffic follow the lane count. Its runs are those of release 1.1, with
+``lane_disable`` in place of ``random`` with seed 3.
+
+In the generated vectors of the copy (counted once from the expected closing
+beats of the five files), 278 packets close, each of the 12 lanes has its copy
+bit set in 81 to 110 of them and clear in 168 to 197, and 29 close with all 12
+bits set. ``lane_disable.hex`` disables each lane alone, lane 11 among them, and
+all lanes but each one. The run ``workload`` measures the latency of 6 cycles
+and the rate of one chunk a cycle at 12 lanes.
+
+In the sign-off run ``signoff-bfe12``, all 12 runs pass on the RTL and on the
+synthesized and routed netlists from four start states, coverage is 293 of 293
+lines and 105 of 105 branches, and 30 of 30 mutants are killed (20 of 20 of the
+control logic); this draw did not include the E2 data-gate enable that survives
+at 10 lanes. ``make bfe12-e2-hold`` checks the six pairs' E2 banks in four
+runs, and the scan shift and four-state checks run on the netlists of
+``bfe12``.
+
+Not covered in release 1.2 beyond release 1.1: nothing specific to 12 lanes was
+found missing; the points listed for release 1.1 stand.
