@@ -361,6 +361,13 @@ What depends on the lane count
    * - vectors
      - generated at ``LANES``
      - the model's generator in the copy
+   * - egress clock balance
+     - set for ``bfe12``, whose longer trunks put the egress registers before
+       the mean; release 1.0 keeps its tree
+     - ``BFE_EGRESS_BALANCE`` in ``flow/levels/bfe12.mk``
+   * - hold margin of the routed ECO
+     - 10 ps for ``bfe12``, 5 ps for release 1.0
+     - ``BFE_ECO_HOLD_MARGIN`` in ``flow/levels/bfe12.mk``
 
 Sign-off
 --------
