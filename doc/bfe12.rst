@@ -121,14 +121,16 @@ re-associates the OR terms into AND4 and AND5 trees, so the netlist's depth and
 its worst start differ from the RTL's, and the routed slack of every lane's E4
 to E5 is the measure. A pairwise OR of each channel's two lanes ahead of the
 chain, as a patch of the derivative's copy, was kept in reserve and was not
-needed. Placement's
-estimate does not see what the chains cost once routed. An earlier trial
-placement at 12 lanes read -211 ps on them at a trial global route (run
+needed.
+
+Placement's estimate does not see what the chains cost once routed. An earlier
+trial placement at 12 lanes read -211 ps on them at a trial global route (run
 ``place-12-lanes``). At 10 lanes the first global route read -366.8 ps before
 repair and +25.1 ps after (run ``route-10-lanes``), because small inverters
 sized for placement's wire estimate drove 15 to 20 fF of routed wire. The chains
 of ``bfe12`` are repaired at global route on the routed parasitics, as at 10
-lanes. The placement figures below are the first evidence.
+lanes. The figures below come from synthesis, placement, global route and the
+sign-off.
 
 .. list-table::
    :header-rows: 1
