@@ -42,8 +42,9 @@ pins on the east edge.
 
 ![routed layout of bfe12](runs/bfe12_route.png)
 
-Routed layout of `bfe12` (run `route-bfe12-margin`, the picture of
-`make bfe12-final` reduced to 32 colours): six macro pairs across the strip.
+Routed layout of `bfe12` (run `route-bfe12-margin`, the picture that
+`make bfe12-final` draws, reduced to 32 colours by ImageMagick's `convert`):
+six macro pairs across the strip.
 
 ## Targets
 
