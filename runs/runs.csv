@@ -33,3 +33,4 @@ route-bfe12,eebf4b2,12,GDS,15.9,0,2.6,59 edges over adjusted capacity with free 
 route-bfe12-balanced,90b162d,12,GDS,22.2,0,0.4,,0,10715,64812,egress gates brought to the mean arrival by 3 clock buffers; 1328 ECO hold buffers; sign-off setup +40.1 hold +0.9 port skew 38.7 ps; not taken for its hold margin
 route-bfe12-margin,c5fe2d6,12,GDS,15.3,0,2.8,,0,10804,66044,routed ECO hold margin 10 ps; 2560 ECO hold buffers; release 1.2 layout
 signoff-bfe12,c5fe2d6,12,sign-off,37.2,0,2.4,,0,10804,66044,all checks pass (faults again with the placed DEF present); port skew 42.2 ps SS; IR 2.06%; power 118.6 mW; figures recorded
+release-1.2,779867b,10 and 12,sign-off,37.2,0,2.4,,0,10804,66044,make signoff with the release bars from an empty build folder: SIGNOFF PASS for bfe bfe_eco and bfe12 and own checks pass on the three layouts; 108 minutes

@@ -14,6 +14,12 @@ laid out from its own synthesis on its own outline of 587.466 um by 148.5 um
 (doc/bfe12.rst). It is built from `rtl/` with the lane-disable patch applied to
 a copy at `LANES` = 12, in `build/bfe12` (`make bfe12-TARGET`).
 
+Release 1.2 is declared at commit 779867b: a `make signoff` from an empty
+build folder at that commit gave SIGNOFF PASS with the release bars for all
+three configurations (`signoff/bfe.toml`, `signoff/bfe_eco.toml` and
+`signoff/bfe12.toml`), and the project's own checks passed on the three
+layouts (runs/release-1.2.rst).
+
 Release 1.1 adds the lane-disable register `LANE_DIS` (0x0440), which stops
 the copies to a neighbor in one register write, and revision 1 in `ID`. It is a
 functional ECO on the routed layout of release 1.0: a patch to a copy of the
@@ -76,7 +82,8 @@ run `eco-lane-disable`, unless the last column names another.
 ### bfe12 (release 1.2)
 
 Figures from the sign-off run of `bfe12` (run `signoff-bfe12`, commit
-c5fe2d6) on the layout of run `route-bfe12-margin`.
+c5fe2d6, repeated exactly by the release run at 779867b) on the layout of run
+`route-bfe12-margin`.
 
 | target | specification | measured | check |
 |---|---|---|---|
