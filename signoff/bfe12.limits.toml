@@ -66,3 +66,8 @@ min = 100.0
 [[goal]]
 figure = "bench_max_copy_latency_cycles"
 max = 6
+
+# outline frozen at the first synthesis, 587.466 um x 148.5 um
+[[goal]]
+figure = "die_area_um2"
+max = 87239
