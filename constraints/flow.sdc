@@ -1,4 +1,8 @@
+# a speed grade gives its own core period in ps through BFE_CORE_PERIOD
 set core_period 909
+if {[info exists ::env(BFE_CORE_PERIOD)]} {
+    set core_period $::env(BFE_CORE_PERIOD)
+}
 set reg_period 10000
 
 # scan_en and scan_mode stay free, so that layout times and repairs the shift
