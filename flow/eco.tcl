@@ -1,5 +1,14 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_2_route.sdc
+
+# where the level asks for it, the ports are timed as sign-off times them,
+# once the routed clocks are balanced (flow/port_reference.tcl)
+set port_reference [expr { [info exists ::env(BFE_ECO_PORT_REFERENCE)] && $::env(BFE_ECO_PORT_REFERENCE) }]
+set stage_sdc 5_2_route.sdc
+if { $port_reference } {
+  source $::env(BFE_FLOW_DIR)/port_reference.tcl
+  set stage_sdc [without_port_delays 5_2_route.sdc 5_3_eco_stage.sdc]
+}
+load_design 5_2_route.odb $stage_sdc
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(BFE_FLOW_DIR)/stage_reports.tcl
 source $::env(BFE_FLOW_DIR)/gap_parity.tcl
@@ -10,7 +19,9 @@ set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(BFE_ECO_SPEF)
 }
-report_stage 5_3_eco_before
+if { !$port_reference } {
+  report_stage 5_3_eco_before
+}
 
 set block [ord::get_db_block]
 set before [dict create]
@@ -31,6 +42,13 @@ foreach inst [$block getInsts] {
 # egress clock balance, where the level asks for it
 if { [info exists ::env(BFE_EGRESS_BALANCE)] && $::env(BFE_EGRESS_BALANCE) } {
   source $::env(BFE_FLOW_DIR)/egress_balance.tcl
+  if { [info exists ::env(BFE_INGRESS_LEAD)] } {
+    source $::env(BFE_FLOW_DIR)/ingress_balance.tcl
+  }
+}
+if { $port_reference } {
+  time_ports_per_corner $::env(REPORTS_DIR)/5_3_eco_port_reference.rpt
+  report_stage 5_3_eco_before
 }
 
 # Hold and setup left by routing are judged on extracted wires, and only a

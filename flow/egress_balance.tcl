@@ -1,13 +1,5 @@
-# Egress clock balance on the routed tree
-#
-# The gates that eg_ready enables stand beside its pin and take their clock
-# from the trunk near the clock entry, while the lanes' registers hang on
-# trunks that run the length of the strip. On the routed wires the egress
-# registers come out early against the mean arrival of all registers, which
-# costs hold at the egress pins and port register skew. Each such gate whose
-# registers lead the mean by more than the tolerance gets buffers on its clock
-# input, one at a time and beside the gate, until they no longer do. The
-# arrivals are read late at the slow corner, where the skew bound binds.
+# egress clock balance on the routed tree
+
 set balance_tolerance 8.0
 set balance_buffer BUFx4_ASAP7_75t_L
 set balance_most 6
@@ -48,6 +40,10 @@ set all_pins [concat {*}[dict values $groups]]
 set report [open $::env(REPORTS_DIR)/5_3_eco_egress_balance.rpt w]
 puts $report [format "%-32s %9s %9s %9s %9s %8s" gate registers mean_ps lead_ps after_ps buffers]
 
+# The gates that eg_ready enables take their clock near the entry, so their
+# registers come out early on the routed trunks, which costs hold at the egress
+# pins and port register skew. Each gate gets buffers on its clock input until
+# its registers, read late at SS, no longer lead the mean.
 set index 0
 foreach gate $egress_gates {
   set pins [dict get $groups $gate]
