@@ -119,6 +119,13 @@ def read_lef(path):
     return pins
 
 
+def lef_size(path):
+    sizes = [line.split() for line in read_lines(path) if line.split()[:1] == ["SIZE"]]
+    if len(sizes) != 1 or len(sizes[0]) != 5:
+        raise ViewError(f"{path}: no single SIZE")
+    return float(sizes[0][1]), float(sizes[0][3])
+
+
 LIBERTY_LINE = re.compile("|".join([
     r"\s*",
     r"\s*/\*.*\*/\s*",
@@ -255,6 +262,8 @@ def main():
     parser.add_argument("--physical-netlist")
     parser.add_argument("--clock", action="append", default=[], help="a pin that every model must mark as a clock")
     parser.add_argument("--held", action="append", default=[], help="a pin that functional mode holds, with no arcs")
+    parser.add_argument("--drop-in-lef", help="abstract of the released block that this one must replace")
+    parser.add_argument("--drop-in-pins", help="pin table of the released block that this one must replace")
     args = parser.parse_args()
     global TOP_CELL
     TOP_CELL = args.top
@@ -266,6 +275,11 @@ def main():
         models = {Path(path).name: read_liberty(path) for path in args.liberty}
         netlist_ports, logical = read_netlist(args.netlist)
         physical = read_netlist(args.physical_netlist) if args.physical_netlist else None
+        drop_in = None
+        if args.drop_in_lef or args.drop_in_pins:
+            if not (args.drop_in_lef and args.drop_in_pins):
+                raise ViewError("a drop-in check needs both the released abstract and its pin table")
+            drop_in = (read_lef(args.drop_in_lef), read_pin_table(args.drop_in_pins))
     except (ViewError, OSError, UnicodeDecodeError) as error:
         print(f"check_views: FAIL, {error}")
         sys.exit(1)
@@ -319,6 +333,26 @@ def main():
         if not extra:
             mismatches.append(f"{Path(args.physical_netlist).name} holds no taps or fill")
 
+    # the same outline, pins and pin shapes as the released block
+    if drop_in:
+        released_lef, released_table = drop_in
+        if lef_size(args.lef) != lef_size(args.drop_in_lef):
+            mismatches.append(f"the outline is {lef_size(args.lef)} um, and {lef_size(args.drop_in_lef)} um in "
+                              f"{Path(args.drop_in_lef).name}")
+        if set(lef) != set(released_lef) or set(table) != set(released_table):
+            mismatches.append(f"the pins differ from those of {Path(args.drop_in_lef).name} "
+                              f"or {Path(args.drop_in_pins).name}")
+        for pin in sorted(set(lef) & set(released_lef)):
+            ours, theirs = lef[pin], released_lef[pin]
+            if (ours["direction"], ours["layer"], sorted(ours["rects"])) != \
+                    (theirs["direction"], theirs["layer"], sorted(theirs["rects"])):
+                mismatches.append(f"{pin} differs in shape, layer or direction from {Path(args.drop_in_lef).name}")
+        for pin in sorted(set(table) & set(released_table)):
+            if table[pin] != released_table[pin]:
+                mismatches.append(f"{pin} is at ({table[pin]['x']:.3f}, {table[pin]['y']:.3f}) on {table[pin]['layer']}, "
+                                  f"and at ({released_table[pin]['x']:.3f}, {released_table[pin]['y']:.3f}) on "
+                                  f"{released_table[pin]['layer']} in {Path(args.drop_in_pins).name}")
+
     checked = ", ".join([Path(args.pins).name] + list(views) + ([Path(args.physical_netlist).name] if physical else []))
     if mismatches:
         for line in mismatches[:10]:
@@ -326,7 +360,8 @@ def main():
         print(f"check_views: FAIL, {len(mismatches)} {'mismatch' if len(mismatches) == 1 else 'mismatches'} among {checked}")
         sys.exit(1)
     print(f"check_views: PASS, {len(table)} ports with their directions agree in {checked}, "
-          f"and {len(lef)} LEF pins lie where the pin table puts them")
+          f"and {len(lef)} LEF pins lie where the pin table puts them"
+          + (f", as in {Path(args.drop_in_lef).name} and {Path(args.drop_in_pins).name}" if drop_in else ""))
 
 
 if __name__ == "__main__":
