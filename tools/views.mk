@@ -109,7 +109,8 @@ $(VIEWS_DIR)/$(TOP)_pins.csv: $(VIEWS_DEF) $(LAYOUT_PIN_ORDER) flow/pin_table.py
 check-views: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_MODELS) $(VIEWS_NETLISTS) $(VIEWS_DIR)/$(TOP)_pins.csv flow/check_views.py
 	$(PYTHON) flow/check_views.py --top $(TOP) --pins $(VIEWS_DIR)/$(TOP)_pins.csv --lef $(VIEWS_DIR)/$(TOP).lef --liberty $(VIEWS_MODELS) \
 	  --netlist $(VIEWS_DIR)/$(TOP).v --physical-netlist $(VIEWS_DIR)/$(TOP)_physical.v \
-	  --clock core_clk --clock reg_clk --held scan_en --held scan_mode
+	  --clock core_clk --clock reg_clk --held scan_en --held scan_mode \
+	  $(if $(VIEWS_DROP_IN),--drop-in-lef $(VIEWS_DROP_IN).lef --drop-in-pins $(VIEWS_DROP_IN)_pins.csv)
 
 # the timing models against the routed block's own timing, in one session for
 # each corner and side, with the corner's constraints without drivers
