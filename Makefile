@@ -7,7 +7,8 @@ SIGNOFF_CORES ?= 8
 
 .DEFAULT_GOAL := all
 
-# level: bfe (releases 1.0 and 1.1) or bfe12 (the 12-lane derivative)
+# level: bfe (releases 1.0 and 1.1), bfe12 (the 12-lane derivative) or
+# bfe12_1200 (its 1,200 MHz grade)
 TOP ?= bfe
 LEVEL_FILE := flow/levels/$(TOP).mk
 include $(LEVEL_FILE)
@@ -36,8 +37,9 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_SIGNOFF := build/signoff/$(if $(filter bfe,$(TOP)),ci,$(TOP)-ci)
 
 # testbench, coverage and mutants on the RTL, by the sign-off command
+BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 bench: $(SYNTH_RTL)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(CI_SIGNOFF)-bench
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(BENCH_CHECKS) --out $(CI_SIGNOFF)-bench
 
 # constraints and taps of the placed layout
 early: $(LAYOUT_RESULTS)/3_6_place_repair_timing.def
@@ -47,6 +49,9 @@ early: $(LAYOUT_RESULTS)/3_6_place_repair_timing.def
 bfe12-%:
 	$(MAKE) --no-print-directory TOP=bfe12 $*
 
+bfe12_1200-%:
+	$(MAKE) --no-print-directory TOP=bfe12_1200 $*
+
 # cells of the placed layout against the approved list
 ci-checks: $(LAYOUT_RESULTS)/3_6_place_repair_timing.def
 	$(MAKE) check-cells CHECK_CELLS_DEF=$<
@@ -54,7 +59,8 @@ ci-checks: $(LAYOUT_RESULTS)/3_6_place_repair_timing.def
 # CI steps in order, stopping at the first that fails
 TEST_STEPS := model-test bench eco-bench e2-hold synth synth-equiv place layout-equiv scan-check xcheck early ci-checks \
   bfe12-bench bfe12-e2-hold bfe12-synth bfe12-synth-equiv bfe12-place bfe12-layout-equiv bfe12-scan-check bfe12-early \
-  bfe12-ci-checks
+  bfe12-ci-checks bfe12_1200-rtl-same bfe12_1200-bench bfe12_1200-synth bfe12_1200-synth-equiv bfe12_1200-place \
+  bfe12_1200-early bfe12_1200-ci-checks
 
 test:
 	@passed=0; \
@@ -77,13 +83,15 @@ FINAL_NETLIST := $(CHECKS_DIR)/netlists/6_final.v
 SIGNOFF_FLAGS ?=
 
 # every level in turn: release 1.0, the ECO of release 1.1 on its routed
-# layout, and the 12-lane derivative of release 1.2
+# layout, the 12-lane derivative of release 1.2 and its 1,200 MHz grade of
+# release 1.3
 signoff:
 	$(MAKE) --no-print-directory signoff-level TOP=bfe
 	$(MAKE) --no-print-directory eco-views
 	signoff run signoff/bfe_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/bfe_eco
 	$(MAKE) --no-print-directory eco-checks
 	$(MAKE) --no-print-directory signoff-level TOP=bfe12
+	$(MAKE) --no-print-directory signoff-level TOP=bfe12_1200
 
 # one level from its sources; the planted faults of the sign-off run read the
 # placed netlist as well
