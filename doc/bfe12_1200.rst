@@ -137,7 +137,7 @@ stages at the grade's period, the clock tree, placement, and the RTL.
        ingress logic is mapped and sized for it. The routed ECO then brings
        the ingress registers towards the mean arrival by buffers on their
        gates' clock inputs (``flow/ingress_balance.tcl``), as the egress gates
-       are balanced, down to a lead of ``BFE_INGRESS_LEAD`` ps.
+       are balanced, down to a lead of ``BFE_INGRESS_LEAD`` = 15 ps.
      - Each picosecond of later ingress clock is a picosecond less hold at the
        ingress inputs, whose minimum delay is 0, and a picosecond less on E1 to
        E2 (+155 ps).
@@ -163,8 +163,8 @@ stages at the grade's period, the clock tree, placement, and the RTL.
    * - port hold at the routed ECO
      - The ECO times the ports against each corner's own reference register,
        as the sign-off does (``flow/port_reference.tcl``).
-     - none; the margin of 10 ps that ``bfe12`` needed for this difference can
-       return to 5 ps
+     - none; the hold margin of the ECO stays 10 ps, as in ``bfe12``, since it
+       also covers internal paths that the ECO leaves short of it
    * - area and utilization
      - The outline is that of ``bfe12``. The floorplan counts 48.0% at the
        start from the grade's synthesis (7,595.5 um2 of cells and 33,516 um2 of

@@ -451,3 +451,65 @@ the faults below.
      - worst setup from ``advance`` (+166.1 ps, to lane 0's ``ce_in``) and from
        the core reset (+134.1 ps, to a gate enable) at SS, ``make bfe12-paths``
        on run ``signoff-bfe12``
+
+1,200 MHz grade
+---------------
+
+The plan of ``bfe12_1200`` (1,200 MHz grade of the 12-lane block) was reviewed
+against the requirements, the specification, the plan of ``bfe12`` and the
+grade's limits alone. The reviewer recomputed the limits table, the
+utilization on the fixed outline, the drop at 6.55 mW a macro, the skew at
+each corner after a balance judged at SS, and the latency under the reserve
+OR, and found the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G-1
+     - serious
+     - The plan shifted every minimum port delay by one figure. Against the
+       slow corner's register, an input needs +d and an output -d, so one sign
+       for both reads one group 2d wrong (5.8 ps at the plan's d = 2.9 ps).
+       With the hold margin cut to 5 ps, an output repaired to +5.0 ps would
+       read -0.8 ps at sign-off. The d of 2.9 ps was measured on ``bfe12``,
+       not on the grade after its balances.
+     - ``flow/port_reference.tcl`` gives inputs m + d and outputs m - d, and
+       the plan now says so. d is measured on the grade's routed wires after
+       both balances (1.84 ps). The hold margin stays 10 ps, since the ECO
+       left internal E5 to skid paths 1 to 2 ps under a 5 ps margin.
+     - runs ``route-bfe12-1200-ports`` (sign-off hold +2.1 ps at FF at a 5 ps
+       margin) and ``signoff-bfe12-1200``
+   * - G-2
+     - minor
+     - ``BFE_INGRESS_LEAD`` had no value. Closing the -38.8 ps of ``bfe12`` at
+       833 ps by the balance alone needs a lead of 3.3 ps at most, and each
+       picosecond of later ingress clock costs the ingress inputs hold and
+       every path launched from the ingress registers setup.
+     - The grade's synthesis and repair at 833 ps closed the ingress class on
+       their own (+36.2 ps at SS in run ``route-bfe12-1200``, ingress gates 8
+       to 21 ps before the mean). The balance only keeps the port registers
+       off the skew bound, with the lead set to 15 ps: one buffer on the E1
+       data gate. The ingress inputs carry 80 hold buffers, against 60 in
+       ``bfe12``.
+     - sign-off slack and clocks of runs ``route-bfe12-1200-ports`` and
+       ``signoff-bfe12-1200``
+   * - G-3
+     - minor
+     - The timing section counted one failing class and four under 15 ps,
+       where its table shows two and three, and the readback class had no
+       fix.
+     - Counts corrected; the readback capture shares the union chains' repair.
+     - sign-off slack of run ``signoff-bfe12-1200``
+   * - G-4
+     - minor
+     - The egress balance was already in the released layout that read
+       +10 ps from ``eg_ready``, so it gives that class nothing more.
+     - The class rests on synthesis and repair at 833 ps, with a tighter
+       balance target as the fallback, which was not needed.
+     - sign-off slack of run ``signoff-bfe12-1200``

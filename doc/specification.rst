@@ -18,8 +18,10 @@ Release 1.1 adds the lane-disable register ``LANE_DIS`` and a revision number in
 ``ID``, as a functional ECO on the routed layout of release 1.0 (197 cells
 added). Its plan and implementation are in the document Lane disable. Release
 1.2 (``bfe12``) has the function of release 1.1 at 12 lanes, laid out on an
-outline of its own, and its plan is in the document 12-lane derivative. The rest
-of this document describes release 1.0, which release 1.1 keeps.
+outline of its own, and its plan is in the document 12-lane derivative. Release
+1.3 (``bfe12_1200``) is ``bfe12`` closed at 1,200 MHz on the same outline and
+pins, and its plan is in the document 1,200 MHz grade of the 12-lane block. The
+rest of this document describes release 1.0, which release 1.1 keeps.
 
 Units
 -----
