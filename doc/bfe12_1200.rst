@@ -209,3 +209,90 @@ delay becomes m + d. An output's hold is required after the reference, so its
 minimum delay becomes m - d. Setup at SS and hold at FF are then timed against
 the registers that the sign-off uses. Hold at SS and setup at FF stay within d
 of the sign-off's reading, and both keep more than 25 ps.
+
+Ingress lead
+------------
+
+On the grade's own routed tree the ingress gates lead the mean arrival by 8.2
+to 20.8 ps at SS (run ``route-bfe12-1200``), against 42 ps in ``bfe12``, and
+the ingress class meets setup without any balance: synthesis and the repairs
+at 833 ps sized it. The balance therefore serves the skew margin alone. A lead
+of 15 ps moves only the E1 data gate (279 registers, 20.8 ps before the mean),
+by one buffer, to 4.7 ps after it, and keeps every ingress register within
+about 20 ps of the mean at each corner, half the bound of 41.65 ps. The later
+E1 clock costs the ingress inputs hold: they carry 80 hold buffers in the
+released layout, against 60 in ``bfe12``.
+
+Closure
+-------
+
+Three variants of the routed ECO were run on the same routed database of the
+grade (runs in ``runs/route-bfe12-1200.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - result
+   * - ``timing-bfe12-at-833``
+     - the released layout of ``bfe12`` timed at 833 ps
+     - -38.8 ps at SS on 17 ingress endpoints, port skew 42.16 ps; the plan
+   * - ``route-bfe12-1200``
+     - synthesis, layout and repair at 833 ps, ECO settings of ``bfe12``
+     - sign-off setup +36.2 ps, hold +6.5 ps, port skew 21.8 ps; ports read
+       against the stage's register
+   * - ``route-bfe12-1200-ports``
+     - ingress balance to 15 ps, ports against each corner's register, hold
+       margin 5 ps
+     - sign-off hold +2.1 ps at FF on an internal E5 to skid path; not taken
+   * - ``route-bfe12-1200-margin``
+     - as above with a hold margin of 10 ps
+     - the layout of release 1.3, signed off in run ``signoff-bfe12-1200``
+
+No RTL change and no change of placement or bands was needed. The union
+chains met at 833 ps after the repair at global route and the routed ECO, so
+the pairwise OR stays in reserve.
+
+Sign-off
+--------
+
+The whole sign-off of the layout of run ``route-bfe12-1200-margin`` (run
+``signoff-bfe12-1200``) passed 29 checks, with frozen, antenna, levels and
+record not applicable; its planted faults, whose first run stopped on a fault
+patch without its required first line, passed 8 of 8 when run again with the
+line added. The own checks of the grade ran on the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``bfe12_1200``
+     - limit
+   * - setup at SS, TT and FF
+     - +34.4, +134.4 and +183.1 ps
+     - at least 0
+   * - hold at SS, TT and FF
+     - +24.8, +15.4 and +6.1 ps
+     - at least 0
+   * - port register skew of ``core_clk`` at SS, TT and FF
+     - 22.1, 19.6 and 21.8 ps
+     - at most 41.65 ps
+   * - static IR drop, ``VSS`` and ``VDD``, 6.55 mW a macro
+     - 2.25% and 1.76%
+     - at most 3%
+   * - power at TT, workload
+     - 128.3 mW, 119.2 mW of it in the macros
+     -
+   * - cells, synthesized and routed (taps and fill aside)
+     - 46,001 and 66,002, SLVT 4.98%, none off the approved list
+     - at most 138,000, SLVT at most 35%
+   * - die area
+     - 87,238.7 um2
+     - at most 87,239 um2
+   * - latency and rate
+     - 6 cycles, 100%
+     - at most 6, at least 100%
+
+The drop came out as the plan expected (2.25%). Every figure that rests on the
+macro's typical view is an estimate, as for ``bfe12``.

@@ -1501,6 +1501,165 @@ bfe12-compare-timing-model``) on the layout of run ``route-bfe12-margin`` found
 28 arcs a corner within 2 ps, and the insertion delays of the block equal the
 derated figures of the models within 0.01 ps.
 
+Release 1.3, the 1,200 MHz grade
+--------------------------------
+
+Release 1.3 is ``bfe12_1200``, ``bfe12`` closed with ``core_clk`` at
+1,200 MHz (833 ps). Its outline, pin order, pin positions, pin layers, grid,
+bumps, clocks, modes, reset rules, scan chains and register map are those of
+``bfe12``, so the chip can place either cell in the same spot with the same
+wiring. Only the cell name (``bfe12_1200``), the timing and the power differ.
+
+The figures below come from the routed layout of run
+``route-bfe12-1200-margin``, the views that ``make TOP=bfe12_1200 views``
+built from it, and the sign-off run ``signoff-bfe12-1200``.
+
+What changed inside
+~~~~~~~~~~~~~~~~~~~
+
+The RTL is that of ``bfe12`` under another top name (``make
+TOP=bfe12_1200 rtl-same`` compares the two copies). Synthesis, placement,
+the tree and every repair ran at 833 ps, so the netlist differs in its sizes,
+Vt and buffers. The routed ECO also balances the E1 data gate by one clock
+buffer, as the egress gates are balanced in ``bfe12``, and times the ports as
+the sign-off does.
+
+Drop-in
+~~~~~~~
+
+``make TOP=bfe12_1200 check-views`` compares the abstract and the pin table of
+the grade with ``views/release-1.2/bfe12.lef`` and
+``views/release-1.2/bfe12_pins.csv``: the outline, every pin's name, direction,
+layer and shapes, and every row of the pin table are equal. The 8 scan chains
+have the lengths of ``bfe12`` (2,703 registers in chains 0 to 5, 2,697 in
+chain 6, 331 in chain 7) and the same ``scan_in`` and ``scan_out`` pins. The
+power grid and the bump points are those of ``bfe12``.
+
+Port timing of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets are unchanged in picoseconds: 400 ps on the ingress inputs and
+``in_ready``, 360 ps on the egress outputs and ``eg_ready``, 5 ns each way on
+the register port, all counted from the mean register arrival. The block
+therefore keeps 76 ps less on each port path than ``bfe12``. The SDC views name
+``g_pair[2].u_pair.e3_chunk[113]$_DFF_P_/CLK`` on ``core_clk`` and
+``u_regs.g_stage[0].word[0]$_DFF_P_/CLK`` on ``reg_clk`` as the reference of
+every port delay.
+
+Clocks of the grade
+~~~~~~~~~~~~~~~~~~~
+
+The insertion delays are read from the kept timing models at a rising edge and
+zero slew, as for ``bfe12``; the derated figures apply 0.95 and 1.05.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - ``bfe12_1200`` model, early and late (ps)
+     - derated, early and late (ps)
+     - ``bfe12`` model, early and late (ps)
+   * - ``core_clk``
+     - SS
+     - 310.3, 485.3
+     - 294.8, 509.6
+     - 325.6, 497.8
+   * - ``core_clk``
+     - TT
+     - 236.3, 371.3
+     - 224.5, 389.9
+     - 250.8, 385.5
+   * - ``core_clk``
+     - FF
+     - 194.1, 308.0
+     - 184.4, 323.4
+     - 207.5, 325.1
+   * - ``reg_clk``
+     - SS
+     - 189.2, 205.4
+     - 179.7, 215.6
+     - 182.2, 197.3
+   * - ``reg_clk``
+     - TT
+     - 144.1, 157.3
+     - 136.9, 165.1
+     - 138.4, 149.5
+   * - ``reg_clk``
+     - FF
+     - 117.7, 130.5
+     - 111.8, 137.0
+     - 112.8, 122.0
+
+The clock pins load 2.65, 2.83 and 3.10 fF (``core_clk``) and 4.89, 5.07 and
+5.35 fF (``reg_clk``) at SS, TT and FF. The models' minimum period of
+``core_clk`` is 778.1 ps at SS, 549.2 ps at TT and 446.5 ps at FF, an estimate
+that rests on paths through the macros.
+
+Views of release 1.3
+~~~~~~~~~~~~~~~~~~~~
+
+The cell name is ``bfe12_1200`` in every view. ``make TOP=bfe12_1200 views``
+writes the views into ``build/bfe12_1200/views`` by the rules of ``bfe``. The
+abstract, the three timing models and the pin table are kept in
+``views/release-1.3``, byte for byte equal to the built ones; the other views
+(GDS, logical and physical netlists, SPEF, SDC of both modes) are handed over
+from the build folder.
+
+Figures of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``bfe12_1200``
+     - ``bfe12``
+     - limit of the grade
+   * - ``core_clk`` period
+     - 833 ps
+     - 909 ps
+     -
+   * - setup slack at SS, TT and FF, mode ``func``
+     - +34.4, +134.4 and +183.1 ps
+     - +37.2, +159.6 and +227.0 ps
+     - at least 0
+   * - hold slack at SS, TT and FF, mode ``func``
+     - +24.8, +15.4 and +6.1 ps
+     - +30.0, +17.0 and +2.4 ps
+     - at least 0
+   * - port register skew of ``core_clk`` at SS, TT and FF
+     - 22.1, 19.6 and 21.8 ps
+     - 42.2, 39.0 and 37.4 ps
+     - at most 41.65 ps (45.45 ps for ``bfe12``)
+   * - static IR drop, ``VSS`` and ``VDD``
+     - 2.25% and 1.76%, with 6.55 mW a macro
+     - 2.06% and 1.62%, with 6 mW a macro
+     - at most 3% on each rail
+   * - power at TT, mode ``func``, sign-off workload
+     - 128.3 mW, 119.2 mW of it in the macros
+     - 118.6 mW, 109.6 mW in the macros
+     -
+   * - standard cells besides taps, fillers and decaps
+     - 66,002
+     - 66,044
+     - at most 138,000
+   * - SLVT share of instances
+     - 4.98%, 3,285 of 66,002
+     - 5.43%
+     - at most 35%
+   * - die area
+     - 87,238.7 um2
+     - 87,238.7 um2
+     - at most 87,239 um2
+
+The power comes from the sign-off's workload run, whose testbench drives
+``core_clk`` at 840 ps; the sign-off notes the difference from the 833 ps of
+the mode and takes the activity as it is. The macro power and so the drop are
+estimates, as for ``bfe12``. The cell count and the SLVT share come from
+``flow/check_cells.py`` on the DEF of run ``route-bfe12-1200-margin``, which
+found no cell outside the approved list.
+
 Known limits
 ------------
 

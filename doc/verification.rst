@@ -605,3 +605,30 @@ runs, and the scan shift and four-state checks run on the netlists of
 
 Not covered in release 1.2 beyond release 1.1: nothing specific to 12 lanes was
 found missing; the points listed for release 1.1 stand.
+
+Release 1.3
+-----------
+
+``bfe12_1200`` is verified from the sources of ``bfe12``: its copy in
+``build/bfe12_1200/src`` is made by the same rule, with the same patch, lane
+count and vectors, and differs from the copy of ``bfe12`` only in the top's
+name (``make TOP=bfe12_1200 rtl-same``, which fails on any other difference; it
+was seen to fail once with one line of ``bfe_ingress.sv`` changed in the
+grade's copy). The testbench, the model, its vectors and the lane-disable
+patch are locked while the grade is closed.
+
+In the sign-off run ``signoff-bfe12-1200`` all 12 runs pass on the RTL and on
+the synthesized and routed netlists from four start states, coverage is 293 of
+293 lines and 105 of 105 branches, and 30 of 30 mutants are killed (20 of 20
+of the control logic). The testbench drives ``core_clk`` at 840 ps whatever the
+level, which the sign-off notes against the grade's 833 ps; the runs are
+cycle-based, so latency and rate are counted in cycles as before. CI runs the
+grade's bench without mutants and coverage, since its RTL is that of
+``bfe12``, whose CI bench runs both.
+
+The drop-in view check compares the grade's abstract and pin table with those
+of release 1.2 (Integration notes, Release 1.3). A planted fault, one pin of the
+released table moved by one pitch, makes it fail in every whole sign-off run.
+
+Not covered in release 1.3 beyond release 1.2: nothing specific to the grade
+was found missing; the points listed for releases 1.1 and 1.2 stand.

@@ -34,3 +34,8 @@ route-bfe12-balanced,90b162d,12,GDS,22.2,0,0.4,,0,10715,64812,egress gates broug
 route-bfe12-margin,c5fe2d6,12,GDS,15.3,0,2.8,,0,10804,66044,routed ECO hold margin 10 ps; 2560 ECO hold buffers; release 1.2 layout
 signoff-bfe12,c5fe2d6,12,sign-off,37.2,0,2.4,,0,10804,66044,all checks pass (faults again with the placed DEF present); port skew 42.2 ps SS; IR 2.06%; power 118.6 mW; figures recorded
 release-1.2,779867b,10 and 12,sign-off,37.2,0,2.4,,0,10804,66044,make signoff with the release bars from an empty build folder: SIGNOFF PASS for bfe bfe_eco and bfe12 and own checks pass on the three layouts; 108 minutes
+timing-bfe12-at-833,8e3306d,12,sign-off timing,-38.8,-249.4,2.4,,,10804,66044,released bfe12 layout timed at 833 ps by the sign-off slack clocks and sdc groups; 17 ingress endpoints miss; port skew 42.16 ps against 41.65; union chains +2.1
+route-bfe12-1200,8f9abd8,12,GDS,29.0,0,7.8,310 edges over adjusted capacity by at most 3 tracks,0,10843.1,65990,grade at 833 ps with the ECO settings of bfe12; sign-off setup +36.2 hold +6.5 port skew 21.8 ps SS; not taken (ports read against the stage's register)
+route-bfe12-1200-ports,8f9abd8,12,GDS,36.2,0,1.2,310 edges over adjusted capacity by at most 3 tracks,0,10789.5,65322,ingress balance to 15 ps and ports timed per corner with a 5 ps hold margin; sign-off setup +35.9 hold +2.1 port skew 22.0 ps SS; not taken for its hold margin
+route-bfe12-1200-margin,8f9abd8,12,GDS,37.4,0,7.0,310 edges over adjusted capacity by at most 3 tracks,0,10844.2,66002,as -ports with a 10 ps hold margin; 1386 ECO hold buffers; release 1.3 layout
+signoff-bfe12-1200,1ed6ab1,12,sign-off,34.4,0,6.1,,0,10844,66002,29 checks pass and faults 8 of 8 when run again after the drop-in fault patch got its first lines; port skew 22.1 ps SS against 41.65; IR 2.25%; power 128.3 mW; figures recorded; own checks pass

@@ -14,6 +14,13 @@ laid out from its own synthesis on its own outline of 587.466 um by 148.5 um
 (doc/bfe12.rst). It is built from `rtl/` with the lane-disable patch applied to
 a copy at `LANES` = 12, in `build/bfe12` (`make bfe12-TARGET`).
 
+Release 1.3 is the 1,200 MHz grade `bfe12_1200`: `bfe12` closed with
+`core_clk` at 833 ps on the outline, pin order and pin positions of release
+1.2, so that the chip can take it in place of `bfe12` (doc/bfe12_1200.rst). Its
+RTL is that of `bfe12` under its own top name; synthesis, layout and every
+repair run at the grade's period, in `build/bfe12_1200`
+(`make bfe12_1200-TARGET`).
+
 Release 1.2 is declared at commit 779867b: a `make signoff` from an empty
 build folder at that commit gave SIGNOFF PASS with the release bars for all
 three configurations (`signoff/bfe.toml`, `signoff/bfe_eco.toml` and
@@ -51,6 +58,11 @@ pins on the east edge.
 Routed layout of `bfe12` (run `route-bfe12-margin`, the picture that
 `make bfe12-final` draws, reduced to 32 colours by ImageMagick's `convert`):
 six macro pairs across the strip.
+
+![routed layout of bfe12_1200](runs/bfe12_1200_route.png)
+
+Routed layout of `bfe12_1200` (run `route-bfe12-1200-margin`, drawn and
+reduced the same way): the outline and pins of `bfe12`.
 
 ## Targets
 
@@ -102,6 +114,29 @@ c5fe2d6, repeated exactly by the release run at 779867b) on the layout of run
 | cells | about 63,000 (the limits' estimate), at most 126,000 | 66,044 routed | sign-off size and placement |
 | scan, all chains shift | 8 chains, east edge | 8 chains pass | own scan shift simulation |
 
+### bfe12_1200 (release 1.3)
+
+Figures from the sign-off run of `bfe12_1200` (run `signoff-bfe12-1200`) on
+the layout of run `route-bfe12-1200-margin`.
+
+| target | specification | measured | check |
+|---|---|---|---|
+| `core_clk` setup at SS, 5% OCV, 27 ps uncertainty | slack >= 0 at 833 ps | +34.4 ps (TT +134.4, FF +183.1) | sign-off slack |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +24.8 ps at SS, +6.1 ps at FF | sign-off slack |
+| ingress, egress and register port budgets, unchanged in ps | 400 ps, 360 ps, 5 ns each way | met in both modes | sign-off sdc and slack |
+| port register skew, `core_clk` (5% of 833 ps, at every corner) | at most 41.65 ps | 22.1 ps at SS, 19.6 at TT, 21.8 at FF | sign-off clocks |
+| last chunk to copy vector without backpressure | at most 6 cycles | 6 | sign-off bench and goals |
+| sustained rate | one chunk a cycle (100%) | 100% | sign-off bench and goals |
+| cells outside the approved list | 0 | 0 | own check on the routed layout |
+| SLVT share of instances | at most 35% | 4.98% | own check on the routed layout |
+| starting utilization, outline of `bfe12` | 48% | 48.0% | own floorplan check |
+| outline, pins and pin positions | those of `bfe12` | equal | own view check against views/release-1.2 |
+| static IR drop, 6.55 mW a macro | 3% on each rail | 2.25% (`VDD` 1.76%) | sign-off ir (an estimate) |
+| die area | at most 87,239 um2 | 87,238.7 um2 | sign-off goals |
+| cells | at most 138,000 | 66,002 routed, 46,001 synthesized | sign-off size and placement |
+| power at TT, workload | none | 128.3 mW (119.2 in the macros) | sign-off power (an estimate) |
+| scan, all chains shift | 8 chains, east edge | 8 chains pass | own scan shift simulation |
+
 The macro has a typical-corner Liberty view only. Its delays and checks are
 derated by the kit's own corner ratios (specification, section Macro
 derates), and the timing through it, its power and so the IR drop are
@@ -133,25 +168,31 @@ Open, with nothing in `signoff/pending`:
   its clock from the packet gate's clock net. `bfe12` measures 42.2 ps at SS,
   3.3 ps under it, after its egress registers were brought to the mean arrival
   on the routed tree; its ingress registers, the worst now, were not moved,
-  since that would cost the ingress inputs hold buffers.
-- Hold at FF of `bfe12` is +2.4 ps, on the input `scan_in[3]` into pair 5; the
-  routed ECO repairs to 10 ps on its own extraction, which reads such port paths
-  about 5 to 8 ps more kindly than the sign-off.
+  since that would cost the ingress inputs hold buffers. `bfe12_1200` measures
+  22.1 ps at SS against its 41.65 ps, with its E1 data gate balanced by one
+  buffer and 20 more hold buffers on the ingress inputs than `bfe12`.
+- Hold at FF of `bfe12` is +2.4 ps, on the input `scan_in[3]` into pair 5; its
+  routed ECO times the ports against the reference register that the tree stage
+  picked, which reads such port paths about 5 to 8 ps more kindly than the
+  sign-off. The ECO of `bfe12_1200` times them against each corner's own
+  register, as the sign-off does (+6.1 ps at FF); release 1.2 keeps its
+  scripts and layout.
 - The flat timing of four copies at the chip was not run.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make test` | the CI run: model tests, sign-off of lock, design, bench, mutants and coverage of releases 1.1 and 1.0 and of `bfe12`, the E2 hold check, synthesis and its equivalence check, layout through placement repair, equivalence of the placed netlist, scan shift, the four-state reset check, the early sign-off on the placed layout, and the floorplan and cell checks, for `bfe` and then `bfe12` |
+| `make test` | the CI run: model tests, sign-off of lock, design, bench, mutants and coverage of releases 1.1 and 1.0 and of `bfe12`, the E2 hold check, synthesis and its equivalence check, layout through placement repair, equivalence of the placed netlist, scan shift, the four-state reset check, the early sign-off on the placed layout, and the floorplan and cell checks, for `bfe` and then `bfe12`; then for `bfe12_1200` the comparison of its RTL with that of `bfe12`, its bench without mutants and coverage, synthesis and its equivalence check, placement with the floorplan check, the early sign-off and the cell check (about 18 minutes in a clean clone) |
 | `make` | synthesis, layout to GDS and the hand-off views |
-| `make signoff` | all of the above from a clean checkout, the whole sign-off run of release 1.0, of release 1.1 and of `bfe12` (`SIGNOFF_FLAGS=--release` for the release bars), and the own checks on the three routed layouts, the hand-off views and timing models among them |
+| `make signoff` | all of the above from a clean checkout, the whole sign-off run of release 1.0, of release 1.1, of `bfe12` and of `bfe12_1200` (`SIGNOFF_FLAGS=--release` for the release bars), and the own checks on the four routed layouts, the hand-off views, timing models and the grade's drop-in comparison among them |
 | `make views` | the hand-off views in `build/views/`: GDS, abstract LEF, logical and physical netlists, SPEF, Liberty at SS, TT and FF, SDC by mode and the pin table |
 | `make check-views` | ports, directions and pin positions of the views against each other |
 | `make compare-timing-model` | the timing models' arcs against the routed block's own timing at each corner |
 | `make e2-hold` | the testbench on the RTL with a check that each pair's E2 data bank holds in a bubble |
 | `make paths` | the worst macro and scan-enable paths of the signed-off layout at SS and FF |
 | `make bfe12-TARGET` | any rule above for the 12-lane derivative, in `build/bfe12` (`bfe12-bench`, `bfe12-place`, `bfe12-final`, `bfe12-views`, `bfe12-signoff-checks`, `bfe12-paths`) |
+| `make bfe12_1200-TARGET` | the same for the 1,200 MHz grade, in `build/bfe12_1200`, and `bfe12_1200-rtl-same`, which compares its RTL with that of `bfe12` |
 | `make cases` | writes the directed vectors in `tests/cases/` from the reference model |
 | `make eco-src` | the sources of release 1.1: a copy in `build/eco/src` with `eco/lane_disable.patch` applied |
 | `make eco-bench` | sign-off of lock, design, bench, mutants and coverage of the patched copy (`signoff/bfe_eco.toml`) |
@@ -162,8 +203,8 @@ Open, with nothing in `signoff/pending`:
 
 `build/` is the work folder and is not kept in the repository. The abstract
 LEF, the timing models and the pin table of each release are kept in
-`views/release-1.0/`, `views/release-1.1/` and `views/release-1.2/` (cell
-`bfe12`).
+`views/release-1.0/`, `views/release-1.1/`, `views/release-1.2/` (cell
+`bfe12`) and `views/release-1.3/` (cell `bfe12_1200`).
 
 ## Tools
 
@@ -180,6 +221,7 @@ reference model's tests.
 - [doc/interface.rst](doc/interface.rst): ports, framing, register map, table commands and resets
 - [doc/lane_disable.rst](doc/lane_disable.rst): release 1.1, the lane disable and its ECO
 - [doc/bfe12.rst](doc/bfe12.rst): release 1.2, the 12-lane derivative, its plan and closure
+- [doc/bfe12_1200.rst](doc/bfe12_1200.rst): release 1.3, the 1,200 MHz grade, its plan and closure
 - [doc/microarchitecture.rst](doc/microarchitecture.rst): the pipeline and units as built
 - [doc/verification.rst](doc/verification.rst): the test plan and its results
 - [doc/design_review.rst](doc/design_review.rst): faults found in the plan and later, and the tests that cover them
