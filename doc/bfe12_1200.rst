@@ -208,7 +208,7 @@ after both balances. An input launches from the reference, so its minimum
 delay becomes m + d. An output's hold is required after the reference, so its
 minimum delay becomes m - d. Setup at SS and hold at FF are then timed against
 the registers that the sign-off uses. Hold at SS and setup at FF stay within d
-of the sign-off's reading, and both keep more than 25 ps.
+of the sign-off's reading, and both keep more than 20 ps.
 
 Ingress lead
 ------------

@@ -124,6 +124,24 @@ sign-off read +2.1 ps on one of them (``g_pair[5]``'s ``e5_masked[69]`` to
 timing does not touch. The third variant therefore repairs to 10 ps, as
 ``bfe12`` does, and is the layout of release 1.3 (commit 8f9abd8).
 
+Worst paths of the sign-off's timing groups on the first two variants, mode
+``func``::
+
+  route-bfe12-1200
+    SS setup  +36.2 ps  in_tbl[0] -> u_ingress.packet_local[9]
+    SS hold   +28.0 ps  g_pair[4] e5_masked[91] -> u_egress.g_slice[8].u_slice.skid_data[91]
+    FF setup +184.3 ps  in_tbl[0] -> u_ingress.packet_local[9]
+    FF hold    +6.5 ps  scan_in[1] -> g_pair[5].u_pair.g_lane[1].u_lane.e4_word[242]
+  route-bfe12-1200-ports
+    SS setup  +35.9 ps  in_tbl[0] -> u_ingress.packet_local[9]
+    SS hold   +13.3 ps  in_tbl[1] -> u_ingress.e1_address[5]
+    FF setup +182.9 ps  in_tbl[0] -> u_ingress.packet_local[9]
+    FF hold    +2.1 ps  g_pair[5] e5_masked[69] -> u_egress.g_slice[10].u_slice.skid_data[69]
+
+The ingress balance shows at SS: the hold of ``in_tbl`` into E1 fell to
++13.3 ps, as the review of the plan foresaw (design review G-2), and stays
+positive.
+
 In the released layout 80 hold buffers stand on the ingress inputs
 (``in_data`` 54, ``in_len`` 13, ``in_tbl`` 9, ``in_first`` 2, ``in_last`` 2),
 against 60 in ``bfe12``; that is the hold cost of the ingress balance and of
