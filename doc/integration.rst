@@ -1673,7 +1673,9 @@ Known limits
   were not compared (Timing models against the routed block, section Not
   compared).
 - The DRC deck ran on 152 of the die's 756 windows, and 114,821 markers in 12
-  rules that stock blocks break too were not judged.
+  rules that stock blocks break too were not judged. For ``bfe12_1200`` (run
+  ``signoff-bfe12-1200``) it ran on 177 of 885 windows, and 132,894 markers in
+  the same 12 rules were not judged.
 - The kit has no LVS deck. LVS traced the metal and vias of the GDS to the
   cells' pins and extracted no device.
 - The GDS holds no layout for the macros.
