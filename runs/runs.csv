@@ -39,3 +39,4 @@ route-bfe12-1200,8f9abd8,12,GDS,29.0,0,7.8,310 edges over adjusted capacity by a
 route-bfe12-1200-ports,8f9abd8,12,GDS,36.2,0,1.2,310 edges over adjusted capacity by at most 3 tracks,0,10789.5,65322,ingress balance to 15 ps and ports timed per corner with a 5 ps hold margin; sign-off setup +35.9 hold +2.1 port skew 22.0 ps SS; not taken for its hold margin
 route-bfe12-1200-margin,8f9abd8,12,GDS,37.4,0,7.0,310 edges over adjusted capacity by at most 3 tracks,0,10844.2,66002,as -ports with a 10 ps hold margin; 1386 ECO hold buffers; release 1.3 layout
 signoff-bfe12-1200,1ed6ab1,12,sign-off,34.4,0,6.1,,0,10844,66002,29 checks pass and faults 8 of 8 when run again after the drop-in fault patch got its first lines; port skew 22.1 ps SS against 41.65; IR 2.25%; power 128.3 mW; figures recorded; own checks pass
+release-1.3,f0a2f54,10 and 12,sign-off,34.4,0,6.1,,0,10844,66002,make signoff with the release bars from an empty build folder: SIGNOFF PASS for bfe bfe_eco bfe12 and bfe12_1200 and own checks pass on the four layouts; 148 minutes

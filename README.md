@@ -21,6 +21,12 @@ RTL is that of `bfe12` under its own top name; synthesis, layout and every
 repair run at the grade's period, in `build/bfe12_1200`
 (`make bfe12_1200-TARGET`).
 
+Release 1.3 is declared at commit f0a2f54: a `make signoff` from an empty
+build folder at that commit gave SIGNOFF PASS with the release bars for all
+four configurations (`signoff/bfe.toml`, `signoff/bfe_eco.toml`,
+`signoff/bfe12.toml` and `signoff/bfe12_1200.toml`), and the project's own
+checks passed on the four layouts (runs/release-1.3.rst).
+
 Release 1.2 is declared at commit 779867b: a `make signoff` from an empty
 build folder at that commit gave SIGNOFF PASS with the release bars for all
 three configurations (`signoff/bfe.toml`, `signoff/bfe_eco.toml` and
@@ -116,8 +122,9 @@ c5fe2d6, repeated exactly by the release run at 779867b) on the layout of run
 
 ### bfe12_1200 (release 1.3)
 
-Figures from the sign-off run of `bfe12_1200` (run `signoff-bfe12-1200`) on
-the layout of run `route-bfe12-1200-margin`.
+Figures from the sign-off run of `bfe12_1200` (run `signoff-bfe12-1200`,
+commit 1ed6ab1, repeated exactly by the release run at f0a2f54) on the layout
+of run `route-bfe12-1200-margin`.
 
 | target | specification | measured | check |
 |---|---|---|---|
