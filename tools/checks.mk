@@ -151,3 +151,42 @@ e2-hold: $(E2_HOLD_CHECK) $(E2_HOLD_BENCH) $(MACRO_MODEL) $(SYNTH_RTL) $(CELL_MO
 	    || { grep -m1 'E2 data changed' $(E2_HOLD_DIR)/$$run.log; tail -5 $(E2_HOLD_DIR)/$$run.log; exit 1; }; \
 	done
 	echo "E2 HOLD PASS"
+
+# A level's RTL proved equal to that of the level it derives from: the base's
+# RTL, through the reference netlist of the layout proofs, against the level's
+# synthesized netlist, which synth-equiv proves equal to the level's RTL. The
+# checker takes a mapped netlist only on its second side.
+RTL_EQUIV_BASE ?= bfe12
+RTL_EQUIV_DIR := $(CHECKS_DIR)/rtl_equiv
+RTL_EQUIV_BASE_REFERENCE := build/$(RTL_EQUIV_BASE)/checks/eqcheck/reference.v
+
+.PHONY: rtl-equiv
+rtl-equiv: $(SYNTH_DIR)/$(TOP).v flow/functional_netlist.py
+	$(MAKE) --no-print-directory synth-equiv
+	$(MAKE) --no-print-directory TOP=$(RTL_EQUIV_BASE) $(RTL_EQUIV_BASE_REFERENCE)
+	rm -rf $(RTL_EQUIV_DIR)
+	mkdir -p $(RTL_EQUIV_DIR)/inputs
+	cp $(RTL_EQUIV_BASE_REFERENCE) $(RTL_EQUIV_DIR)/inputs/base.v
+	cp $(RTL_EQUIV_BASE_REFERENCE).boxes $(RTL_EQUIV_DIR)/inputs/base.v.boxes
+	$(PYTHON) flow/functional_netlist.py --drop-port scan_out $(SYNTH_DIR)/$(TOP).v $(RTL_EQUIV_DIR)/inputs/level.v
+	cp -r $(SYNTH_DIR)/stages $(RTL_EQUIV_DIR)/inputs/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['inputs/base.v', 'inputs/base.v.boxes']" \
+	  "  - ['inputs/level.v', 'inputs/base.v.boxes']" \
+	  "verilog_design1_top: '$(RTL_EQUIV_BASE)'" \
+	  "verilog_design2_top: '$(TOP)'" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(patsubst %,'%',$(strip $(EQCHECK_LIBS))))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['core_clk', 'reg_clk']" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0, scan_mode: 0}" \
+	  "hints: ['inputs/stages']" \
+	  "threads: $(CHECK_THREADS)" \
+	  "report_json: report.json" \
+	  "budget_wall_s: 900" > $(RTL_EQUIV_DIR)/eqcheck.yaml
+	cd -P $(RTL_EQUIV_DIR) && eqcheck --config eqcheck.yaml > eqcheck.log 2>&1; \
+	  status=$$?; grep Verdict eqcheck.log || tail -20 eqcheck.log; \
+	  [ $$status -eq 0 ] && echo "rtl-equiv: the RTL of $(TOP) is proved equal to that of $(RTL_EQUIV_BASE)"; exit $$status

@@ -66,7 +66,8 @@ $(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_FLOORPLAN)/floorplan.tcl $(LAYOUT_RE
 	$(ORFS) floorplan
 
 $(LAYOUT_RESULTS)/3_1_place_gp_skip_io.odb $(LAYOUT_RESULTS)/3_3_place_gp.odb $(LAYOUT_RESULTS)/3_4_place_resized.odb \
-$(LAYOUT_RESULTS)/3_5_place_dp.odb &: $(LAYOUT_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/place_crossings.tcl
+$(LAYOUT_RESULTS)/3_5_place_dp.odb &: $(LAYOUT_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/place_crossings.tcl \
+  flow/spares.tcl
 	rm -f $(LAYOUT_RESULTS)/3_*
 	$(ORFS) place
 
@@ -160,3 +161,42 @@ $(LAYOUT_REPORTS)/5_1_grt_congestion.png: $(LAYOUT_RESULTS)/5_1_grt.def flow/con
 	  --out $@ > $(@:.png=.log) 2>&1 || { cat $(@:.png=.log); rm -f $@; exit 1; }
 	cat $(@:.png=.log)
 
+
+# Hold slack of the worst endpoints of the final layout, as the routed ECO
+# times it and as sign-off does (from the sign-off run's own layout and
+# parasitics), for the ECO's hold margin
+HOLD_ENDPOINTS ?= 300
+HOLD_DIR = $(CHECKS_DIR)/hold_margin
+HOLD_SIGNOFF ?= build/signoff/$(TOP)
+
+$(LAYOUT_RESULTS)/6_final_vias.spef: $(LAYOUT_RESULTS)/6_final.def flow/extract_vias.tcl
+	lefs="$$($(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed -n 's/^[A-Z_]*: //p')"; \
+	EXTRACT_LEFS="$$lefs" EXTRACT_DEF=$< EXTRACT_RC_SCRIPT=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	EXTRACT_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules EXTRACT_SPEF=$@ \
+	  openroad -exit -no_init -no_splash flow/extract_vias.tcl > $(@:.spef=.log) 2>&1 \
+	  || { tail -5 $(@:.spef=.log); rm -f $@; exit 1; }
+
+.PHONY: hold-margin
+hold-margin: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final_vias.spef flow/hold_eco_view.tcl \
+  flow/hold_signoff_view.tcl flow/hold_margin.py
+	mkdir -p $(HOLD_DIR)
+	HOLD_SPEF=$(LAYOUT_RESULTS)/6_final_vias.spef HOLD_ENDPOINTS=$$((4 * $(HOLD_ENDPOINTS))) \
+	HOLD_REPORT=$(abspath $(HOLD_DIR))/eco.csv \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/hold_eco_view.tcl) RUN_LOG_NAME_STEM=6_hold_eco_view
+	libs="$$($(ORFS) print-BC_NLDM_LIB_FILES print-ADDITIONAL_LIBS | sed -n 's/^[A-Z_]*: //p')"; \
+	SIGNOFF_ROLE=fast PATHS_ODB=$(HOLD_SIGNOFF)/layout/final.odb PATHS_LIBS="$$libs" \
+	PATHS_SPEF=$(HOLD_SIGNOFF)/parasitics/FF.spef PATHS_SDC=constraints/func.sdc HOLD_ENDPOINTS=$(HOLD_ENDPOINTS) \
+	HOLD_REPORT=$(HOLD_DIR)/signoff.csv openroad -exit -no_init -no_splash flow/hold_signoff_view.tcl \
+	  > $(HOLD_DIR)/signoff.log 2>&1 || { tail -5 $(HOLD_DIR)/signoff.log; exit 1; }
+	$(PYTHON) flow/hold_margin.py --eco $(HOLD_DIR)/eco.csv --signoff $(HOLD_DIR)/signoff.csv \
+	  --repaired $(LAYOUT_REPORTS)/5_3_eco_hold_repaired.csv --count $(HOLD_ENDPOINTS) > $(HOLD_DIR)/margin.txt; \
+	  status=$$?; cat $(HOLD_DIR)/margin.txt; exit $$status
+
+# clock arrival of the spare flops on the final layout
+.PHONY: spare-clocks
+spare-clocks: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final_vias.spef flow/spare_clocks.tcl flow/spare_clocks.py
+	mkdir -p $(CHECKS_DIR)
+	SPARE_CLOCKS_SPEF=$(LAYOUT_RESULTS)/6_final_vias.spef SPARE_CLOCKS_REPORT=$(abspath $(CHECKS_DIR))/spare_clocks.csv \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/spare_clocks.tcl) RUN_LOG_NAME_STEM=6_spare_clocks
+	$(PYTHON) flow/spare_clocks.py $(CHECKS_DIR)/spare_clocks.csv > $(CHECKS_DIR)/spare_clocks.txt; \
+	  status=$$?; cat $(CHECKS_DIR)/spare_clocks.txt; exit $$status

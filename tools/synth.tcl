@@ -43,6 +43,12 @@ set_timing_derate -late 1.10
 # the RTL's clock gates stay, also one whose enable is constant
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
+# so do tie cells that the RTL places itself, as for a revision field
+set rtl_ties [get_cells -hierarchical -filter "ref_name =~ TIE*"]
+if { [llength $rtl_ties] > 0 } {
+    set_dont_touch $rtl_ties
+}
+
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 write_netlist $out/$::env(SYNTH_TOP).v
