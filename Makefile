@@ -52,14 +52,34 @@ bfe12-%:
 bfe12_1200-%:
 	$(MAKE) --no-print-directory TOP=bfe12_1200 $*
 
-# cells of the placed layout against the approved list
+# cells of the placed layout against the approved list, and its spare cells
 ci-checks: $(LAYOUT_RESULTS)/3_6_place_repair_timing.def
 	$(MAKE) check-cells CHECK_CELLS_DEF=$<
+	$(if $(BFE_SPARES),$(MAKE) --no-print-directory check-spares CHECK_SPARES_DEF=$<)
+
+# spare cells of a layout against the level's settings
+CHECK_SPARES_DEF ?= $(LAYOUT_RESULTS)/6_final.def
+.PHONY: check-spares spare-picture
+check-spares: $(CHECK_SPARES_DEF) $(LAYOUT_LEFS) flow/spare_report.py
+	mkdir -p $(CHECKS_DIR)
+	$(PYTHON) flow/spare_report.py --def $(CHECK_SPARES_DEF) --reach $(BFE_SPARE_REACH) \
+	  --mix "$(BFE_SPARE_MIX)" --register-mix "$(BFE_SPARE_REGISTER_MIX)" --revision '$(BFE_SPARE_REVISION)' \
+	  --critical '$(BFE_SPARE_CRITICAL)' --critical-reach $(BFE_SPARE_CRITICAL_REACH) --used '$(BFE_SPARE_USED)' \
+	  $(if $(filter 6_final.def,$(notdir $(CHECK_SPARES_DEF))),--tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef) \
+	  $(foreach lef,$(LAYOUT_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef,--lef $(lef)) \
+	  --listing $(CHECKS_DIR)/spares.lst > $(CHECKS_DIR)/spares.txt; status=$$?; cat $(CHECKS_DIR)/spares.txt; exit $$status
+
+# the spare cells marked on the block's outline and macros
+spare-picture: $(CHECKS_DIR)/spares.lst flow/eco_image.py
+	$(PYTHON_EXE) flow/eco_image.py --def $(CHECK_SPARES_DEF) --cells $< --out $(LAYOUT_REPORTS)/6_final_spares.png
+
+$(CHECKS_DIR)/spares.lst:
+	$(MAKE) --no-print-directory check-spares
 
 # CI steps in order, stopping at the first that fails
 TEST_STEPS := model-test bench eco-bench e2-hold synth synth-equiv place layout-equiv scan-check xcheck early ci-checks \
   bfe12-bench bfe12-e2-hold bfe12-synth bfe12-synth-equiv bfe12-place bfe12-layout-equiv bfe12-scan-check bfe12-early \
-  bfe12-ci-checks bfe12_1200-rtl-same bfe12_1200-bench bfe12_1200-synth bfe12_1200-synth-equiv bfe12_1200-place \
+  bfe12-ci-checks bfe12_1200-rtl-same bfe12_1200-bench bfe12_1200-synth bfe12_1200-synth-equiv bfe12_1200-rtl-equiv bfe12_1200-place \
   bfe12_1200-early bfe12_1200-ci-checks
 
 test:
@@ -101,6 +121,8 @@ signoff-level: place final views $(CHECKS_DIR)/netlists/3_6_place_repair_timing.
 
 signoff-checks: $(FINAL_DEF)
 	$(MAKE) --no-print-directory check-cells CHECK_CELLS_DEF=$(FINAL_DEF)
+	$(if $(BFE_SPARES),$(MAKE) --no-print-directory check-spares CHECK_SPARES_DEF=$(FINAL_DEF))
+	$(if $(BFE_SPARES),$(MAKE) --no-print-directory spare-picture CHECK_SPARES_DEF=$(FINAL_DEF))
 	$(MAKE) --no-print-directory check-floorplan CHECK_FLOORPLAN_DEF=$(FINAL_DEF)
 	$(MAKE) --no-print-directory layout-equiv NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory scan-check NETLIST=$(FINAL_NETLIST)

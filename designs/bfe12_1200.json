@@ -12,6 +12,7 @@
     "build/bfe12_1200/src/rtl/bfe_egress_slice.sv",
     "build/bfe12_1200/src/rtl/bfe_egress.sv",
     "build/bfe12_1200/src/rtl/bfe_core_cfg.sv",
+    "build/bfe12_1200/src/rtl/bfe_revision.sv",
     "build/bfe12_1200/src/rtl/bfe_regs.sv",
     "build/bfe12_1200/src/rtl/bfe12_1200.sv"
   ],

@@ -4,9 +4,11 @@
 import argparse
 import csv
 import gzip
+import os
 import re
 import sys
 from collections import defaultdict
+from fnmatch import fnmatchcase
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -19,6 +21,7 @@ SUPPLY_LAYERS = {"M8", "M9"}
 CORE_CHAINS = 7
 SITE_WIDTH = 0.054
 MACRO_MASTER = "fakeram7_256x256"
+SPARE_PREFIX = "spare_"
 
 # the first and last register of a chain lie within this share of the core's
 # width of the easternmost register of their half of the chain
@@ -470,12 +473,20 @@ def check_chains(layout, netlist, chains, clocks, core):
             if eastmost - layout["components"][end]["x"] > CHAIN_END_SHARE * (core[2] - core[0]):
                 miss(f"chain {chain} starts or ends at {end}, away from the east edge")
 
-    unchained = scan_flops - set(seen)
+    # Spare registers stand outside the chains until a metal change takes one
+    # (BFE_SPARE_USED, name patterns), which must then be in a chain.
+    used = os.environ.get("BFE_SPARE_USED", "").split()
+    spares = {name for name in scan_flops if name.startswith(SPARE_PREFIX)
+              and not any(fnmatchcase(name, pattern) for pattern in used)}
+    for inst in sorted(spares & set(seen)):
+        miss(f"spare register {inst} is in a chain")
+    unchained = scan_flops - set(seen) - spares
     if unchained:
         miss(f"{len(unchained)} scan registers in no chain, such as {sorted(unchained)[0]}")
     repeated = [inst for inst, count in seen.items() if count > 1]
     if repeated:
         miss(f"{len(repeated)} registers in more than one chain place, such as {repeated[0]}")
+    return len(spares)
 
 
 def main():
@@ -512,11 +523,11 @@ def main():
     check_gaps(layout, masters)
     check_pins(layout, groups, macros, masters, layout["die"])
     check_layers(layout)
-    check_chains(layout, Netlist(layout, masters), chains, clocks, core)
+    spare_registers = check_chains(layout, Netlist(layout, masters), chains, clocks, core)
 
     print(f"check_floorplan: {args.layout}: utilization {utilization:.1%} at the start, {lanes} macros, "
           f"channels {min(channels, default=0):.2f} um, {sum(len(order) for order in chains.values())} "
-          f"registers in {len(chains)} chains")
+          f"registers in {len(chains)} chains, {spare_registers} spare registers outside them")
     if problems:
         for problem in problems:
             print(f"check_floorplan: MISS {problem}")

@@ -54,6 +54,8 @@ export PDN_TCL = $(BFE_ROOT)/flow/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BFE_ROOT)/flow/scan_stitch.tcl
+# spare cells, where the level asks for them
+export POST_GLOBAL_PLACE_TCL = $(BFE_ROOT)/flow/spares.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100

@@ -62,13 +62,34 @@ dict for {group slack} [group_slacks max slow] {
 set hold_worst [expr { min([worst_slack -min -corner slow], [worst_slack -min -corner fast]) }]
 utl::info FLW 973 "Routed layout: $setup_misses clock groups miss setup, hold worst [format %.1f $hold_worst] ps."
 
+# Where the level sets a setup margin, hold buffers may not take setup below
+# it, and setup is repaired back to it afterwards.
+set setup_margin 0
+if { [info exists ::env(BFE_ECO_SETUP_MARGIN)] } {
+  set setup_margin $::env(BFE_ECO_SETUP_MARGIN)
+}
+
 global_route -start_incremental
 if { $setup_misses > 0 } {
   repair_timing -setup -setup_margin 0 -hold_margin $::env(BFE_ECO_HOLD_MARGIN) -repair_tns 100
 }
 if { $hold_worst < $::env(BFE_ECO_HOLD_MARGIN) } {
-  repair_timing -hold -setup_margin 0 -hold_margin $::env(BFE_ECO_HOLD_MARGIN) {*}[hold_repair_options]
+  repair_timing -hold -setup_margin $setup_margin -hold_margin $::env(BFE_ECO_HOLD_MARGIN) {*}[hold_repair_options]
 }
+if { $setup_margin > 0 && [worst_slack -max -corner slow] < $setup_margin } {
+  repair_timing -setup -setup_margin $setup_margin -hold_margin $::env(BFE_ECO_HOLD_MARGIN) -repair_tns 100
+}
+
+# hold of the worst endpoints at the fast corner as the repair leaves them,
+# before the new cells are routed, to compare with sign-off's reading
+set repaired [open $::env(REPORTS_DIR)/5_3_eco_hold_repaired.csv w]
+puts $repaired "endpoint,slack_ps"
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1200 -endpoint_path_count 1 \
+    -unique_paths_to_endpoint] {
+  puts $repaired "[get_full_name [get_property $path endpoint]],[format %.2f [get_property $path slack]]"
+}
+close $repaired
+
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

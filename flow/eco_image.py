@@ -1,4 +1,4 @@
-"""Picture of the block with the cells of a change marked."""
+"""Picture of the block with the cells of a change, or the spare cells, marked."""
 
 import argparse
 import re
@@ -8,7 +8,7 @@ import klayout.lay as lay
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
-parser.add_argument("--cells", required=True, help="listing of the new cells: name, master, x and y in um")
+parser.add_argument("--cells", required=True, help="listing of the cells: name, master, x and y in um")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -29,7 +29,7 @@ for line in open(args.cells):
     name, master, x, y = line.split()
     cells.append((name, float(x), float(y)))
 if not cells:
-    raise SystemExit("eco_image: the listing of new cells is empty")
+    raise SystemExit("eco_image: the listing of cells is empty")
 
 layout = db.Layout()
 layout.dbu = 0.001

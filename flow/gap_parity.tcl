@@ -3,7 +3,7 @@
 # site open under the fill. Between the row ends, odd gaps are evened out in
 # pairs by moving the cells between them one site. A stretch whose free sites
 # are odd first gets one cell resized by one site, to a drive of the same
-# function and flavour, away from the clock tree.
+# function and flavour, away from the clock tree and from kept and spare cells.
 
 proc resize_steps {} {
   set widths [dict create]
@@ -70,7 +70,7 @@ proc resize_one { cells left right site widths } {
     set master [$inst getMaster]
     if { ![regexp {^(\w+)x\d+_ASAP7_75t_(L|R|SL)$} [$master getName] -> family flavour]
          || ![dict exists $widths $family,$flavour] || [string match ICG* $family]
-         || [is_clock_driver $inst] } {
+         || [is_clock_driver $inst] || [$inst isDoNotTouch] || [string match spare_* [$inst getName]] } {
       continue
     }
     set steps [dict get $widths $family,$flavour]

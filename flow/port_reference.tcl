@@ -31,6 +31,10 @@ proc without_port_delays { stage_sdc ports_sdc } {
 
 # register nearest the mean of one corner, ties going to the first name, as
 # sign-off picks it with that corner alone
+# ::clock_arrival::mean and ::clock_arrival::sinks, here and below, are
+# procedures of the sign-off's SDC helper (/opt/signoff/sdc.tcl) that its help
+# does not document, beside at_mean_arrival and mean_clock_arrival, which it
+# does. A new version of the helper may change them, so look here first.
 proc nearest_to_mean { pins } {
   set mean [::clock_arrival::mean $pins]
   set ranked [lmap {pin time} $pins { list [expr { abs($time - $mean) }] [get_full_name $pin] $pin }]

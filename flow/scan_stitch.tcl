@@ -231,6 +231,8 @@ for { set chain 0 } { $chain < 7 } { incr chain } {
 lappend chains 7 reg_clk [gate_order [chain_order [dict get $domain_flops reg_clk] $dbu]]
 
 set scan_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+# share of the core's width within which a chain ends east
+set chain_end_share 0.15
 set report [open $::env(REPORTS_DIR)/scan_chains.csv w]
 puts $report "chain,clock,position,instance,x_um,y_um"
 
@@ -239,10 +241,19 @@ foreach {chain clock order} $chains {
     utl::error FLW 913 "chain $chain on $clock has no registers"
   }
 
-  # end the chain on a register that samples its own clock
+  # End the chain on a register that samples its own clock. Where the last
+  # one is a synchronizer's first stage, the one moved in its place must also
+  # lie near the east edge, since the run before it can end anywhere.
   set last [expr { [llength $order] - 1 }]
+  set east 0
+  foreach inst [lrange $order [expr { [llength $order] / 2 }] end] {
+    set east [expr { max($east, [lindex [$inst getLocation] 0]) }]
+  }
+  set core [$block getCoreArea]
+  set reach [expr { $chain_end_share * ([$core xMax] - [$core xMin]) }]
   set index $last
-  while { $index >= 0 && [is_first_stage [lindex $order $index] $clock $clock_of_net] } {
+  while { $index >= 0 && ([is_first_stage [lindex $order $index] $clock $clock_of_net]
+                          || $east - [lindex [[lindex $order $index] getLocation] 0] > $reach) } {
     incr index -1
   }
   if { $index < 0 } {

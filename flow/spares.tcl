@@ -1,0 +1,252 @@
+# spare cells for metal-only changes, placed once global placement stands
+
+if { ![info exists ::env(BFE_SPARES)] || !$::env(BFE_SPARES) } {
+  return
+}
+
+# The flow sources this file inside a procedure, so what the procedures
+# below read lives in the global namespace.
+set block [ord::get_db_block]
+set ::spare_microns [$block getDefUnits]
+set ::spare_reach [expr { $::env(BFE_SPARE_REACH) * $::spare_microns }]
+
+proc spare_master { name } {
+  set master [[ord::get_db] findMaster $name]
+  if { $master eq "NULL" } {
+    utl::error FLW 991 "spare cell $name is not in the libraries"
+  }
+  return $master
+}
+
+# macro row and the bands and channels around it
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+if { [llength $macros] == 0 } {
+  utl::error FLW 992 "no macro found to lay the spare regions out from"
+}
+set macros [lsort -integer -index 0 $macros]
+set row_bottom [tcl::mathfunc::min {*}[lmap box $macros { lindex $box 1 }]]
+set row_top [tcl::mathfunc::max {*}[lmap box $macros { lindex $box 3 }]]
+
+set regions [list \
+  [list north [$core xMin] $row_top [$core xMax] [$core yMax]] \
+  [list south [$core xMin] [$core yMin] [$core xMax] $row_bottom]]
+set channel 0
+set left [$core xMin]
+foreach box [concat $macros [list [list [$core xMax] 0 [$core xMax] 0]]] {
+  # gaps narrower than a cluster's spread hold no rows between the halos
+  if { [lindex $box 0] - $left > 10 * $::spare_microns } {
+    lappend regions [list channel$channel $left $row_bottom [lindex $box 0] $row_top]
+    incr channel
+  }
+  set left [expr { max($left, [lindex $box 2]) }]
+}
+
+# function cells of each region, by their centres
+proc is_function_cell { inst } {
+  set master [$inst getMaster]
+  return [expr { [$master getType] eq "CORE" && ![$master isFiller]
+                 && ![string match TAPCELL* [$master getName]] && ![string match spare_* [$inst getName]] }]
+}
+set counts [dict create]
+foreach region $regions {
+  dict set counts [lindex $region 0] 0
+}
+foreach inst [$block getInsts] {
+  if { ![is_function_cell $inst] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  foreach region $regions {
+    lassign $region name x0 y0 x1 y1
+    if { $x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1 } {
+      dict incr counts $name
+      break
+    }
+  }
+}
+
+# Each region gets one cluster for every cells_per_cluster of its cells, and
+# at least as many as keep each point within reach of a cluster's centre.
+# Clusters sit at the centres of equal tiles, and 3 um of the reach is left
+# for the spread of a legalized cluster.
+proc cluster_grid { width height cells } {
+  set needed [expr { max(1, int(ceil(double($cells) / $::env(BFE_SPARE_CELLS_PER_CLUSTER)))) }]
+  set limit [expr { $::spare_reach - 3 * $::spare_microns }]
+  set best {}
+  for { set columns 1 } { $columns <= 64 } { incr columns } {
+    for { set rows 1 } { $rows <= 8 } { incr rows } {
+      set distance [expr { ($width / double($columns) + $height / double($rows)) / 2 }]
+      if { $distance > $limit || $columns * $rows < $needed } {
+        continue
+      }
+      set candidate [list [expr { $columns * $rows }] $distance $columns $rows]
+      if { $best eq "" || [lindex $candidate 0] < [lindex $best 0]
+           || ([lindex $candidate 0] == [lindex $best 0] && $distance < [lindex $best 1]) } {
+        set best $candidate
+      }
+    }
+  }
+  if { $best eq "" } {
+    utl::error FLW 993 "no grid of clusters keeps a region of $width x $height within reach"
+  }
+  return [lrange $best 2 3]
+}
+
+set clusters {}
+foreach region $regions {
+  lassign $region name x0 y0 x1 y1
+  lassign [cluster_grid [expr { $x1 - $x0 }] [expr { $y1 - $y0 }] [dict get $counts $name]] columns rows
+  set index 0
+  for { set row 0 } { $row < $rows } { incr row } {
+    for { set column 0 } { $column < $columns } { incr column } {
+      set x [expr { $x0 + int(($column + 0.5) * ($x1 - $x0) / $columns) }]
+      set y [expr { $y0 + int(($row + 0.5) * ($y1 - $y0) / $rows) }]
+      lappend clusters [list [format "%s_%02d" $name $index] $x $y core_clk $::env(BFE_SPARE_MIX)]
+      incr index
+    }
+  }
+  utl::info FLW 994 "Spare region $name: [dict get $counts $name] cells, $columns x $rows clusters."
+}
+
+# the register port's own cluster, at the centre of its logic
+set register_cells [lmap inst [$block getInsts] {
+  if { ![string match $::env(BFE_SPARE_REGISTER_PORT) [$inst getName]] } { continue }
+  set inst
+}]
+if { [llength $register_cells] == 0 } {
+  utl::error FLW 995 "no cell of the register port matches $::env(BFE_SPARE_REGISTER_PORT)"
+}
+set x_sum 0
+set y_sum 0
+foreach inst $register_cells {
+  set box [$inst getBBox]
+  incr x_sum [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  incr y_sum [expr { ([$box yMin] + [$box yMax]) / 2 }]
+}
+lappend clusters [list register_00 [expr { $x_sum / [llength $register_cells] }] \
+  [expr { $y_sum / [llength $register_cells] }] reg_clk $::env(BFE_SPARE_REGISTER_MIX)]
+
+# Classes whose endpoints keep the least setup slack get clusters of their own
+# at the centres of equal parts of their cells, taken along the strip, so that
+# a change there has a short detour.
+foreach {name pattern parts} $::env(BFE_SPARE_CRITICAL) {
+  set points {}
+  foreach inst [$block getInsts] {
+    if { [string match $pattern [$inst getName]] && [is_function_cell $inst] } {
+      set box [$inst getBBox]
+      lappend points [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+    }
+  }
+  if { [llength $points] < $parts } {
+    utl::error FLW 989 "class $name ($pattern) has [llength $points] cells, fewer than its $parts clusters"
+  }
+  set points [lsort -integer -index 0 $points]
+  for { set part 0 } { $part < $parts } { incr part } {
+    set first [expr { $part * [llength $points] / $parts }]
+    set last [expr { ($part + 1) * [llength $points] / $parts - 1 }]
+    set members [lrange $points $first $last]
+    set x [expr { [tcl::mathop::+ {*}[lmap point $members { lindex $point 0 }]] / [llength $members] }]
+    set y [expr { [tcl::mathop::+ {*}[lmap point $members { lindex $point 1 }]] / [llength $members] }]
+    lappend clusters [list [format "%s_%02d" $name $part] $x $y core_clk $::env(BFE_SPARE_MIX)]
+  }
+  utl::info FLW 988 "Spare class $name: [llength $points] cells, $parts clusters."
+}
+
+# clock nets of the spare flops: the ports' own nets, which the tree builds from
+proc clock_net { port } {
+  set term [[ord::get_db_block] findBTerm $port]
+  if { $term eq "NULL" || [$term getNet] eq "NULL" } {
+    utl::error FLW 996 "no net on clock port $port"
+  }
+  return [$term getNet]
+}
+
+# A cluster is a short block of cells around its centre. Every input is tied
+# low by the cluster's own tie cell, outputs stay open, and gates and ties are
+# kept from repair. Flops are left free, since the tree builder stops on a
+# flop that it may not touch.
+set site_height [[lindex [$block getRows] 0] getSite]
+set row_height [$site_height getHeight]
+set report [open $::env(REPORTS_DIR)/spares.csv w]
+puts $report "instance,master,cluster,x_um,y_um"
+set created 0
+foreach cluster $clusters {
+  lassign $cluster name x y clock mix
+  set low [odb::dbNet_create $block spare_${name}_low]
+  set cells [list TIELOx1_ASAP7_75t_R tielox1 1 TIEHIx1_ASAP7_75t_R tiehix1 1]
+  foreach {master count} $mix {
+    lappend cells $master [string tolower [string map {_ASAP7_75t_R ""} $master]] $count
+  }
+  set slot 0
+  foreach {master_name kind count} $cells {
+    set master [spare_master $master_name]
+    for { set copy 0 } { $copy < $count } { incr copy } {
+      set inst [odb::dbInst_create $block $master spare_${name}_${kind}_$copy]
+      set column [expr { $slot % 6 }]
+      set line [expr { $slot / 6 }]
+      $inst setLocation [expr { $x + ($column - 3) * $::spare_microns }] [expr { $y + ($line - 1) * $row_height }]
+      $inst setPlacementStatus PLACED
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if { [$mterm getSigType] in {POWER GROUND} } {
+          continue
+        }
+        if { [$mterm getName] eq "CLK" } {
+          $iterm connect [clock_net $clock]
+        } elseif { [$mterm getIoType] eq "INPUT" || ($kind eq "tielox1" && [$mterm getIoType] eq "OUTPUT") } {
+          $iterm connect $low
+        }
+      }
+      if { ![string match SDF* $master_name] } {
+        $inst setDoNotTouch 1
+      }
+      puts $report "[$inst getName],$master_name,$name,[expr { $x / double($::spare_microns) }],[expr { $y / double($::spare_microns) }]"
+      incr slot
+      incr created
+    }
+  }
+  $low setDoNotTouch 1
+}
+
+# Each revision bit gets a tie cell of the other value beside its own, so a
+# metal change can give it either value.
+set revision 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { ![string match $::env(BFE_SPARE_REVISION) [$inst getName]] || ![string match TIE* $master] } {
+    continue
+  }
+  if { ![regexp {g_bit\\?\[([0-9]+)\\?\]} [$inst getName] -> bit] } {
+    utl::error FLW 997 "cannot read the bit of revision tie [$inst getName]"
+  }
+  set other [expr { [string match TIEHI* $master] ? "TIELOx1_ASAP7_75t_R" : "TIEHIx1_ASAP7_75t_R" }]
+  set spare [odb::dbInst_create $block [spare_master $other] spare_revision_$bit]
+  set box [$inst getBBox]
+  $spare setLocation [$box xMax] [$box yMin]
+  $spare setPlacementStatus PLACED
+  $spare setDoNotTouch 1
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] } {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+  puts $report "[$spare getName],$other,revision,[expr { [$box xMax] / double($::spare_microns) }],[expr { [$box yMin] / double($::spare_microns) }]"
+  incr revision
+  incr created
+}
+close $report
+global_connect
+if { $revision != 8 } {
+  utl::error FLW 998 "found $revision revision tie cells, not 8"
+}
+utl::info FLW 999 "Placed $created spare cells in [llength $clusters] clusters and beside the revision ties."
