@@ -4,9 +4,11 @@
 ``bfe12_1200`` is ``bfe12`` closed with ``core_clk`` at 1,200 MHz (833 ps), on
 the outline, pin order and pin positions of ``bfe12``, so that the chip can
 take either block in the same place. Its function, ports, latency of 6 cycles
-and rate of one chunk a cycle are those of ``bfe12``. It is release 1.3.
-Releases 1.0, 1.1 and 1.2 keep their sources, scripts and settings and build
-as before.
+and rate of one chunk a cycle are those of ``bfe12``. It was release 1.3.
+Release 1.4 adds spare cells and a metal-programmable revision field to its
+base layers (Spare cells and revision field of the 1,200 MHz grade), and its
+layout replaces that of release 1.3. Releases 1.0, 1.1 and 1.2 keep their
+sources, scripts and settings and build as before.
 
 The figures below come from the released layout of ``bfe12`` timed at 833 ps
 (run ``timing-bfe12-at-833``) and from the first layout of the grade (run
@@ -58,8 +60,12 @@ The grade is built like ``bfe12``. The build copies ``rtl``, ``tb``, ``model``
 and ``tests`` into ``build/bfe12_1200/src``, applies the lane-disable patch, and
 ``flow/level_sources.py`` sets ``LANES`` to 12 and names the top
 ``bfe12_1200``. The testbench, the model and its vectors are those of ``bfe12``.
-No RTL change was found to be needed (see below), so the grade has no patch of
-its own and its RTL is that of ``bfe12`` under another top name.
+No RTL change was found to be needed for the period (see below). Release 1.4
+adds the grade's own patch (``flow/levels/bfe12_1200.patch``), which drives the
+revision field from tie cells and leaves the function as it is; ``make
+TOP=bfe12_1200 rtl-same`` checks that the copy differs from that of ``bfe12``
+only in the top's name and that patch, and ``make TOP=bfe12_1200 rtl-equiv``
+proves the two RTLs equal.
 
 The level's settings are in ``flow/levels/bfe12_1200.mk``, the design in
 ``designs/bfe12_1200.json`` and the sign-off configuration in

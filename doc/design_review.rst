@@ -513,3 +513,106 @@ OR, and found the faults below.
      - The class rests on synthesis and repair at 833 ps, with a tighter
        balance target as the fallback, which was not needed.
      - sign-off slack of run ``signoff-bfe12-1200``
+
+Spare cells and revision field
+------------------------------
+
+The plan of release 1.4 (Spare cells and revision field of the 1,200 MHz
+grade) was reviewed against the requirements, the specification and the plan
+alone. The reviewer built each listed metal change from one cluster's cells,
+recomputed the wire cost, the cluster grid and the leakage from the kit's
+Liberty and LEF, and traced the spare flops through the clock tree, the scan
+chains and the sign-off's checks. It found the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S-1
+     - serious
+     - The plan let the cluster's x4 buffer drive the longer leg of a change
+       on the 373 endpoints under 150 ps, at 13 ps for 45 um. The buffer's own
+       35 to 41 ps make it slower than the spare gate alone below about 60 um,
+       and the tiles leave no nearer cluster: an endpoint with 120 ps at a
+       north-band tile corner pays 147 ps.
+     - The buffer claim is gone. The ingress registers and the residual's E5
+       registers, which hold nearly all endpoints under 150 ps, get clusters
+       of their own, held within 27 um (about 100 ps for one added gate). A
+       change on an endpoint under about 40 ps must replace a function gate by
+       a spare of the combined function or move logic to the cycle before.
+     - ``make TOP=bfe12_1200 check-spares`` on the placed and routed layouts
+       (ingress 16.5 um, residual 17.8 um); run ``place-bfe12-1200-spares``
+   * - S-2
+     - serious
+     - The spare flops hang on the free tree while every function register
+       sits below a clock gate, so a spare's arrival differs from its
+       neighbours'. The reviewer's estimate of at least 34 ps early at FF
+       breaks hold on a new scan hop, and a spare used as a port register can
+       break the 41.65 ps skew bound. A cluster had one buffer to repair
+       either.
+     - Measured on the routed tree: the spares come 54.3 ps after to 3.7 ps
+       before the mean of ``core_clk`` at SS, and up to 75.6 ps after the
+       registers within 30 um. Each cluster now holds two x2 buffers, which
+       delay an early spare's clock or pad a hold path; a late spare's clock
+       pin is joined to a net higher in the free tree. The integration notes
+       give the procedure.
+     - ``make TOP=bfe12_1200 spare-clocks``; run ``route-bfe12-1200-spares``
+   * - S-3
+     - serious
+     - Only the spares carried the don't-touch mark. A tie repair in the
+       floorplan step replaces each tie cell by one per load, named after the
+       load, so the revision bits lose their named cells and the spare ties
+       land beside nothing.
+     - The revision tie cells and their nets are marked before the floorplan
+       (``flow/dont_use.tcl``, which fails unless it finds 8). The spare
+       report requires each bit's net to be driven by its own named tie with
+       the other value beside it.
+     - ``check-spares`` on the routed layout (revision reads 0x01, 8 bits)
+   * - S-4
+     - minor
+     - The floorplan check fails a spare flop in a chain, and the spare report
+       fails a spare whose input left its tie net, so both fail every change
+       that uses a spare as the plan prescribes.
+     - A change lists its spares in ``BFE_SPARE_USED``. The spare report then
+       skips their tie and output checks, and the floorplan check requires a
+       taken spare flop to be in a chain.
+     - not exercised until a change takes a spare
+   * - S-5
+     - minor
+     - "Join the nearest chain" can put a ``reg_clk`` spare into a ``core_clk``
+       chain beside the core configuration, or the reverse.
+     - A spare flop joins the nearest chain of its own clock; the register
+       port's join chain 7.
+     - the plan and the integration notes
+   * - S-6
+     - minor
+     - The control-bit recipe had no reset, so a new bit is unknown after
+       reset and the four-state check fails.
+     - The bit is reset through ``D`` (``D = NAND2(rst_n, next)``, the bit on
+       ``QN``): one flop, one AO22, one NAND2, one inverter. A cluster holds
+       five inverters.
+     - the plan's mix table
+   * - S-7
+     - minor
+     - The odd-gap step skipped the spares, so a one-site gap between two of
+       them could not be closed, and the one-site filler is banned.
+     - The step moves spares by whole sites like any placed cell and only
+       never resizes them.
+     - sign-off placement and routing of run ``signoff-bfe12-1200-spares``
+   * - S-8
+     - minor
+     - The south band needs 14 clusters by reach, not 12, with the 3 um left
+       for a cluster's spread.
+     - Corrected; the grid of 20 is unchanged.
+     - the plan's spread table
+   * - S-9
+     - minor
+     - The leakage of the spares was half the kit's figure, from averaging
+       each cell's entries over both supplies.
+     - Counted on ``VDD`` alone: 0.096 uW at TT for the final mix.
+     - the plan's cost table

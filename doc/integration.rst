@@ -1655,10 +1655,172 @@ Figures of the grade
 
 The power comes from the sign-off's workload run, whose testbench drives
 ``core_clk`` at 840 ps; the sign-off notes the difference from the 833 ps of
-the mode and takes the activity as it is. The macro power and so the drop are
+the mode and takes the activity as it is. The switching, internal and macro
+power follow the toggles a second, so at 833 ps they would be 0.84% higher,
+about 129.4 mW. The macro power and so the drop are
 estimates, as for ``bfe12``. The cell count and the SLVT share come from
 ``flow/check_cells.py`` on the DEF of run ``route-bfe12-1200-margin``, which
 found no cell outside the approved list.
+
+Release 1.4, spare cells and revision field
+-------------------------------------------
+
+Release 1.4 is ``bfe12_1200`` with spare cells and a metal-programmable
+revision field in its base layers, so that a later change of logic can be made
+in metal and vias alone. Its outline, pin order, pin positions, pin layers,
+grid, bumps, clocks, modes, reset rules, scan chains, register map and
+function are those of release 1.3, and it replaces release 1.3 at the chip.
+The plan, the spread and the cost are in Spare cells and revision field of the
+1,200 MHz grade.
+
+Spare cells
+~~~~~~~~~~~
+
+The block holds 924 spare cells, all RVT and on the approved list, in 48
+clusters and beside the eight revision ties. Each cluster sits at a tile centre
+of its region or at the centre of a class of logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clusters
+     - where
+     - clock of the flops
+   * - ``spare_north_00`` to ``_09``
+     - north band, across the strip
+     - ``core_clk``
+   * - ``spare_south_00`` to ``_19``
+     - south band, across the strip
+     - ``core_clk``
+   * - ``spare_channel0_00`` to ``spare_channel5_01``
+     - two in each pair's channel, at a quarter and three quarters of its
+       height
+     - ``core_clk``
+   * - ``spare_ingress_00``, ``_01``
+     - among the ingress registers
+     - ``core_clk``
+   * - ``spare_residual_00`` to ``_02``
+     - among the residual's E5 registers
+     - ``core_clk``
+   * - ``spare_register_00``
+     - among the register port's cells
+     - ``reg_clk``
+
+A cluster holds 2 ``SDFHx1``, 3 ``AO22x1``, 2 ``NAND2x1``, 2 ``NOR2x1``, 5
+``INVx1``, 1 ``BUFx4``, 2 ``BUFx2``, one ``TIELOx1`` and one ``TIEHIx1``, and
+the register port's cluster 2 ``NAND3x1`` and 2 ``NOR3x1`` more (masters
+``*_ASAP7_75t_R``). Every input of a cluster is tied low by its ``TIELOx1`` on
+the net ``spare_CLUSTER_low``, and every output is open. The flops are on the
+clock tree, with ``D``, ``SE`` and ``SI`` tied low, and are in no scan chain.
+No standard cell lies more than 45 um from the centre of a cluster, and no
+ingress or residual E5 register more than 27 um. ``make TOP=bfe12_1200
+check-spares`` lists them with their places, and ``runs/bfe12_1200_spares.png``
+shows them.
+
+Revision field
+~~~~~~~~~~~~~~
+
+``ID`` (0x0000) reads 0xBFE0010C, revision 1 in bits 15:8, as in release 1.3.
+Each of bits 15:8 is driven by its own tie cell,
+``u_regs.u_revision.g_bit[N].g_high.u_tie`` (``TIEHIx1``, bit 8) or
+``u_regs.u_revision.g_bit[N].g_low.u_tie`` (``TIELOx1``, bits 9 to 15), with N
+the bit less 8. Beside each stands ``spare_revision_N``, a tie cell of the
+other value with its output open.
+
+A metal change
+~~~~~~~~~~~~~~
+
+A change made in metal alone takes spares as follows:
+
+- It lists the spares that it uses in ``BFE_SPARE_USED`` of its level's
+  settings. Its ``[frozen]`` table holds ``base_layers`` against the routed
+  database of release 1.4: every cell, spares included, keeps its master and
+  place, and only metal and vias change.
+- An input of a taken spare leaves the cluster's tie net for its new driver,
+  and its output gets a net. Unused spares stay as they are.
+- A new register takes a cluster's flop and joins the nearest scan chain of its
+  own clock (``SI`` from the previous register's ``QN``, ``SE`` to
+  ``scan_en``); a ``reg_clk`` flop joins chain 7. A control bit is reset
+  through ``D`` (``D = NAND2(rst_n, next)``, the bit on ``QN``).
+- A spare flop arrives on the tree within the spread given in the closure
+  record of release 1.4. A new port register or a launch into a gated bank
+  that needs a later clock takes one or two of the cluster's ``BUFx2`` on its
+  clock pin; one that needs an earlier clock is joined to a nearby net higher
+  in the free tree.
+- A new revision moves each bit that changes from its tie cell to
+  ``spare_revision_N``, on the bit's net alone.
+- Routing near the clusters has tracks left on M3 to M7 (the spare report's
+  track table); M2 is nearly full in the dense parts of the south band.
+
+Views and figures of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make TOP=bfe12_1200 views`` writes the views of release 1.4 into
+``build/bfe12_1200/views``. The abstract and the pin table kept in
+``views/release-1.4`` are byte for byte those of ``views/release-1.3``, and the
+view check compares them with release 1.3's (``VIEWS_DROP_IN``). The three
+timing models are new, since the netlist and the tree changed; each was
+compared with the routed block at 28 arcs a corner, all within 2 ps.
+
+The insertion delays, read from the kept timing models at a rising edge and
+zero slew, early and late, in ps (derated 0.95 and 1.05 in brackets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 320.2, 505.2 (304.2, 530.4)
+     - 248.9, 381.3 (236.5, 400.4)
+     - 208.3, 311.9 (197.8, 327.5)
+   * - ``reg_clk``
+     - 190.1, 215.1 (180.6, 225.8)
+     - 147.0, 165.7 (139.7, 174.0)
+     - 121.7, 137.0 (115.7, 143.9)
+
+The figures of the block, from the sign-off run ``signoff-bfe12-1200-spares``
+on the layout of run ``route-bfe12-1200-spares``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - limit
+   * - setup slack at SS, TT and FF, mode ``func``
+     - +4.6, +127.0 and +189.9 ps
+     - at least 0
+   * - hold slack at SS, TT and FF, mode ``func``
+     - +23.4, +14.4 and +4.0 ps
+     - at least 0
+   * - port register skew of ``core_clk`` at SS, TT and FF
+     - 21.2, 15.0 and 13.6 ps
+     - at most 41.65 ps
+   * - static IR drop, ``VSS`` and ``VDD``
+     - 2.26% and 1.76%, with 6.55 mW a macro
+     - at most 3% on each rail
+   * - power at TT, mode ``func``, sign-off workload
+     - 129.1 mW: 119.2 mW in the macros, 0.14 mW in the spares
+     -
+   * - standard cells besides taps, fillers and decaps
+     - 65,283, of which 924 spares
+     - at most 138,000
+   * - SLVT share of instances
+     - 5.12%, 3,343 of 65,283
+     - at most 35%
+   * - die area
+     - 87,238.7 um2
+     - at most 87,239 um2
+
+The power comes from the sign-off's workload run, whose testbench drives
+``core_clk`` at 840 ps, within the sign-off's 1% of the mode's 833 ps. The
+switching, internal and macro power follow the toggles a second, so at 833 ps
+they would be 0.84% higher: about 130.2 mW in all. The macro power and so the
+drop are estimates. The DRC deck ran on 177 of the die's 885 windows, and
+132,361 markers in 13 rules that stock blocks break too were not judged.
 
 Known limits
 ------------

@@ -20,8 +20,11 @@ added). Its plan and implementation are in the document Lane disable. Release
 1.2 (``bfe12``) has the function of release 1.1 at 12 lanes, laid out on an
 outline of its own, and its plan is in the document 12-lane derivative. Release
 1.3 (``bfe12_1200``) is ``bfe12`` closed at 1,200 MHz on the same outline and
-pins, and its plan is in the document 1,200 MHz grade of the 12-lane block. The
-rest of this document describes release 1.0, which release 1.1 keeps.
+pins, and its plan is in the document 1,200 MHz grade of the 12-lane block.
+Release 1.4 adds spare cells and a revision field of tie cells to the base
+layers of ``bfe12_1200``, with its function unchanged, and its plan is in the
+document Spare cells and revision field of the 1,200 MHz grade. The rest of
+this document describes release 1.0, which release 1.1 keeps.
 
 Units
 -----

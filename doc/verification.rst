@@ -632,3 +632,32 @@ released table moved by one pitch, makes it fail in every whole sign-off run.
 
 Not covered in release 1.3 beyond release 1.2: nothing specific to the grade
 was found missing; the points listed for releases 1.1 and 1.2 stand.
+
+Release 1.4
+-----------
+
+The grade's copy now applies its own patch after the lane-disable patch: the
+revision field comes from eight tie cells in ``bfe_revision`` instead of a
+constant. ``make TOP=bfe12_1200 rtl-same`` checks that the copy differs from
+that of ``bfe12`` only in the top's name and that patch, by taking the patch
+out again and comparing. ``make TOP=bfe12_1200 rtl-equiv`` proves the RTL of
+``bfe12`` equal to the grade's synthesized netlist, which ``synth-equiv``
+proves equal to the grade's RTL, so the two RTLs are equal in functional mode.
+Both run in CI. Each was seen to fail once in a scratch copy of the grade's
+sources: ``rtl-same`` with one line of ``bfe_ingress.sv`` changed, and
+``rtl-equiv`` (NOT-EQUIVALENT) with the revision set to 3. The testbench, the model, the vectors and the expected ``ID``
+value (0xBFE0010C) are unchanged, so every run that reads ``ID`` checks the
+field's value through the tie cells.
+
+The spare cells are outside the function. The equivalence of the routed
+netlist with the grade's RTL, the scan shift through every chain, the
+four-state reset run and the E2 hold check run on the layout with the spares
+in it. The spare report (``make TOP=bfe12_1200 check-spares``) checks each
+cluster's cells, the tie-off of every input, the open outputs, the revision
+ties and the reach; a planted fault of the sign-off configuration takes one
+spare input off its tie net, and the report fails on it.
+
+Not covered in release 1.4: no change yet uses a spare, so the procedure for
+taking one (Integration notes, Release 1.4) and the ``BFE_SPARE_USED`` path of
+the spare report and the floorplan check have not run on a changed layout.
+

@@ -40,3 +40,11 @@ route-bfe12-1200-ports,8f9abd8,12,GDS,36.2,0,1.2,310 edges over adjusted capacit
 route-bfe12-1200-margin,8f9abd8,12,GDS,37.4,0,7.0,310 edges over adjusted capacity by at most 3 tracks,0,10844.2,66002,as -ports with a 10 ps hold margin; 1386 ECO hold buffers; release 1.3 layout
 signoff-bfe12-1200,1ed6ab1,12,sign-off,34.4,0,6.1,,0,10844,66002,29 checks pass and faults 8 of 8 when run again after the drop-in fault patch got its first lines; port skew 22.1 ps SS against 41.65; IR 2.25%; power 128.3 mW; figures recorded; own checks pass
 release-1.3,f0a2f54,10 and 12,sign-off,34.4,0,6.1,,0,10844,66002,make signoff with the release bars from an empty build folder: SIGNOFF PASS for bfe bfe_eco bfe12 and bfe12_1200 and own checks pass on the four layouts; 148 minutes
+synth-bfe12-1200-revision,2ccb8a6,12,synthesis,-57.0,,,,,7605.9,46397,grade RTL with the revision field of tie cells (work tree before 39d0a46); synthesis estimate; netlist equal to the grade's RTL and the RTL to that of bfe12
+place-bfe12-1200-spares-first,2ccb8a6,12,placement repair,,,,,,,,700 spares in 43 clusters (work tree before 39d0a46); floorplan check failed: chain 2 ended 155 um west of its half's easternmost register; scan stitch fixed
+route-bfe12-1200-spares-first,2ccb8a6,12,GDS,0.0,0,7.1,,0,10943.2,66864,700 spares in 43 clusters and ECO hold margin 10 ps (work tree before 39d0a46); sign-off setup +4.85 hold +4.65 port skew 30.8 ps SS; ECO hold buffers 2150; not taken after the plan's review
+place-bfe12-1200-spares,39d0a46,12,placement repair,52.2,0,-8.9,,,10271.5,62324,924 spares in 48 clusters with the ingress and residual classes; spare report and floorplan check pass
+route-bfe12-1200-spares-m10,2ccb8a6,12,GDS,3.9,0,2.6,5 edges over adjusted capacity by at most 1 track,0,10852.0,65217,as the release layout with ECO hold margin 10 ps and no setup margin (work tree before 39d0a46); sign-off hold -0.21 ps FF on a scan hop and setup +1.51 ps; ECO hold buffers 198
+hold-margin-bfe12-1200,39d0a46,12,sign-off timing,,,,,,,,ECO against sign-off hold slack on the worst 300 endpoints at FF: on the routed layout within 0.4 ps; at the repair up to 10.4 ps more (99% 6.6) on the m10 layout; margin set to 11 ps
+route-bfe12-1200-spares,39d0a46,12,GDS,5.9,0,7.9,5 edges over adjusted capacity by at most 1 track,0,10857.1,65283,release 1.4 layout: ECO hold margin 11 ps and setup margin 10 ps; ECO hold buffers 263 (2000 in the layout); sign-off setup +4.57 hold +4.00; repeated exactly from its sources
+signoff-bfe12-1200-spares,39d0a46,12,sign-off,4.6,0,4.0,,0,10857,65283,29 checks pass and faults 9 of 9 when run again with the drop-in fault's expected line made specific; port skew 21.2 ps SS; IR 2.26%; power 129.1 mW; figures recorded; own checks pass

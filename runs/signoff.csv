@@ -31,19 +31,19 @@ bfe12,timed_endpoints,109729
 bfe12,wire_length_um,1.22489e+06
 bfe12_1200,bench_chunk_rate_pct,100
 bfe12_1200,bench_copy_latency_cycles,6
-bfe12_1200,cell_area_um2,10844.2
+bfe12_1200,cell_area_um2,10857.1
 bfe12_1200,core_area_um2,85653.7
 bfe12_1200,die_area_um2,87238.7
 bfe12_1200,excepted_endpoints,41432
 bfe12_1200,exceptions,11
-bfe12_1200,hold_slack_ns,0.006112
+bfe12_1200,hold_slack_ns,0.004003
 bfe12_1200,max_delays_ns,10.833
 bfe12_1200,period_ns,0.833
-bfe12_1200,power_mw,128.298
-bfe12_1200,setup_slack_ns,0.034385
-bfe12_1200,synth_cells,46001
+bfe12_1200,power_mw,129.147
+bfe12_1200,setup_slack_ns,0.004566
+bfe12_1200,synth_cells,46397
 bfe12_1200,timed_endpoints,109729
-bfe12_1200,wire_length_um,1.27778e+06
+bfe12_1200,wire_length_um,1.28574e+06
 bfe_eco,bench_chunk_rate_pct,100
 bfe_eco,bench_copy_latency_cycles,6
 bfe_eco,cell_area_um2,9063.02
