@@ -103,8 +103,8 @@ FINAL_NETLIST := $(CHECKS_DIR)/netlists/6_final.v
 SIGNOFF_FLAGS ?=
 
 # every level in turn: release 1.0, the ECO of release 1.1 on its routed
-# layout, the 12-lane derivative of release 1.2 and its 1,200 MHz grade of
-# release 1.3
+# layout, the 12-lane derivative of release 1.2 and its 1,200 MHz grade, with
+# the spare cells of release 1.4
 signoff:
 	$(MAKE) --no-print-directory signoff-level TOP=bfe
 	$(MAKE) --no-print-directory eco-views

@@ -48,3 +48,4 @@ route-bfe12-1200-spares-m10,2ccb8a6,12,GDS,3.9,0,2.6,5 edges over adjusted capac
 hold-margin-bfe12-1200,39d0a46,12,sign-off timing,,,,,,,,ECO against sign-off hold slack on the worst 300 endpoints at FF: on the routed layout within 0.4 ps; at the repair up to 10.4 ps more (99% 6.6) on the m10 layout; margin set to 11 ps
 route-bfe12-1200-spares,39d0a46,12,GDS,5.9,0,7.9,5 edges over adjusted capacity by at most 1 track,0,10857.1,65283,release 1.4 layout: ECO hold margin 11 ps and setup margin 10 ps; ECO hold buffers 263 (2000 in the layout); sign-off setup +4.57 hold +4.00; repeated exactly from its sources
 signoff-bfe12-1200-spares,39d0a46,12,sign-off,4.6,0,4.0,,0,10857,65283,29 checks pass and faults 9 of 9 when run again with the drop-in fault's expected line made specific; port skew 21.2 ps SS; IR 2.26%; power 129.1 mW; figures recorded; own checks pass
+release-1.4,bbded4e,10 and 12,sign-off,4.6,0,4.0,,0,10857,65283,make signoff with the release bars from an empty build folder: SIGNOFF PASS for bfe bfe_eco bfe12 and bfe12_1200 and own checks pass on the four layouts; 164 minutes

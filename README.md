@@ -27,7 +27,7 @@ clusters are marked in [runs/bfe12_1200_spares.png](runs/bfe12_1200_spares.png).
 | 1.1 | `bfe_eco` | `LANE_DIS` (0x0440) and revision 1 in `ID`, a functional ECO on the routed layout of 1.0 (doc/lane_disable.rst) | 31e0f5c | runs/release-1.1.rst |
 | 1.2 | `bfe12` | the 12-lane derivative on its own outline (doc/bfe12.rst) | 779867b | runs/release-1.2.rst |
 | 1.3 | `bfe12_1200` | `bfe12` closed at 833 ps on the outline and pins of 1.2 (doc/bfe12_1200.rst) | f0a2f54 | runs/release-1.3.rst |
-| 1.4 | `bfe12_1200` | spare cells and a revision field of tie cells in the base of 1.3, a drop-in for it (doc/spares.rst) | not yet declared | |
+| 1.4 | `bfe12_1200` | spare cells and a revision field of tie cells in the base of 1.3, a drop-in for it (doc/spares.rst) | bbded4e | runs/release-1.4.rst |
 
 Each release was declared on a commit at which `make signoff
 SIGNOFF_FLAGS=--release`, from an empty build folder in a fresh clone, gave
@@ -82,8 +82,9 @@ they read:
 
 ## Status
 
-Release 1.4 is not yet declared: its release run has not been made. Open, with
-nothing in `signoff/pending`:
+Release 1.4 is declared at commit bbded4e: the release run there gave SIGNOFF
+PASS for all four levels and the own checks passed (runs/release-1.4.rst).
+Open, with nothing in `signoff/pending`:
 
 - Setup of `bfe12_1200` at SS is +4.6 ps, on one path from `in_len[0]` to
   `u_ingress.e1_frame_error`; the next is +29.2 ps. It carries three hold
