@@ -260,7 +260,8 @@ For each beat of a packet on table t, chunk c:
 A packet's copy bit l is 1 when lane l is hit on any beat of the packet and lane
 l is not disabled for the packet (see ``LANE_DIS``). Its local flag is 1 when the
 packet's bitstring has the bit at the table's local position set (see
-``TBL_CFG``). The local bit stays in the residual.
+``TBL_CFG``) and local delivery is not disabled for the packet (see
+``LOCAL_DIS``). The local bit stays in the residual.
 
 A disabled lane changes only the copy bit. Its egress chunks, the residual, the
 local flag and the error flag are the same as with the lane enabled, because the
@@ -269,6 +270,13 @@ therefore acts once a packet, on its last beat, and a neighbor's bits never move
 into the residual when its link goes down. ``LANE_DIS`` is new in revision 1
 (``ID`` bits 15:8). In revision 0 every lane is enabled and 0x0440 is not in the
 map.
+
+The local-delivery disable ``LOCAL_DIS`` (bit 31 of 0x0440) changes only the
+local flag. While it is set, every packet that takes it goes out with
+``eg_local`` low. Its egress chunks, the residual (which keeps the local bit),
+the copy vector and the error flag are those of the same packet with
+``LOCAL_DIS`` clear. ``LOCAL_DIS`` is new in revision 2. In revisions 0 and 1
+local delivery is always enabled.
 
 Ingress link
 ------------
@@ -364,9 +372,8 @@ Register map
      - ``ID``
      - RO
      - reg
-     - 0xBFE0_01xx
-     - bits 7:0 are ``LANES``, bits 15:8 the revision (0 in release 1.0, 1 in
-       release 1.1)
+     - 0xBFE0_0rxx
+     - bits 7:0 are ``LANES``, bits 15:8 the revision r (below)
    * - 0x0100 + 4i, i = 0 to 7
      - ``STAGE0`` to ``STAGE7``
      - RW
@@ -396,7 +403,7 @@ Register map
      - RW
      - core
      - 0
-     - bit l disables lane l, bits ``LANES`` and above read 0 and ignore writes
+     - lane disable and local-delivery disable (below)
    * - 0x0500
      - ``DROP_CNT``
      - RO, write clears
@@ -463,6 +470,51 @@ reset, including one that a register reset then dropped before it was issued.
 Other bits read as zero. A position beyond the table's bitstring length never
 matches, because those bits are zero.
 
+``LANE_DIS`` fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - ``LANES``-1:0
+     - lane disable
+     - bit l set disables lane l: the copy bit l of every packet that takes it
+       is 0
+   * - 31
+     - ``LOCAL_DIS``
+     - set disables local delivery: ``eg_local`` of every packet that takes it
+       is low (revision 2)
+
+Bits ``LANES`` to 30 read as zero and ignore writes. Both fields reset to 0 on
+a core reset and are written together by one write, so software that changes
+one field writes the other with its current value. A packet takes both fields
+as they stand when its first beat is taken, in the same cycle as its table's
+``TBL_CFG``, so it never sees one field of a write without the other.
+
+What a revision reads and does at 0x0440:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision (``ID`` bits 15:8)
+     - releases
+     - bits ``LANES``-1:0
+     - bit 31
+   * - 0
+     - 1.0
+     - not in the map: reads 0, a write has no effect, every lane enabled
+     - reads 0, a write has no effect, local delivery enabled
+   * - 1
+     - 1.1 to 1.4
+     - lane disable
+     - reads 0, a write has no effect, local delivery enabled
+   * - 2
+     - 1.5
+     - lane disable
+     - ``LOCAL_DIS``
+
 The counters are 16 bits wide and stop at 0xFFFF. A write of any value clears a
 counter. An event is counted when its beat leaves E1, which can be later than
 the beat's ingress cycle under backpressure. ``DROP_CNT`` counts the dropped
@@ -511,6 +563,16 @@ Requests that meet
        through backpressure. A core reset clears ``LANE_DIS`` even after the
        acknowledge of a write, so software writes it again after every core
        reset
+   * - ``LOCAL_DIS`` write against a packet
+     - as for ``LANE_DIS``, with the packet's ``eg_local`` in place of its copy
+       bits. A packet that takes ``LOCAL_DIS`` set goes out with ``eg_local``
+       low on its last beat, however late that beat is taken, and one that
+       takes it clear keeps its local flag even if ``LOCAL_DIS`` is set
+       before its last beat
+   * - ``LANE_DIS`` write against ``TBL_CFG`` or table writes
+     - each is a separate access, ordered by its acknowledge. A packet takes
+       ``TBL_CFG`` and both fields of 0x0440 on its first beat, and its table
+       words beat by beat as given under Table commands
    * - counter clear against an event
      - an event taken after ``cfg_ack`` of the clear is counted, one taken
        before ``cfg_req`` is cleared, and the order is free in between
@@ -546,13 +608,13 @@ both synchronized resets are held inactive.
      - keeps
    * - ``core_rst_n``
      - 4 ``core_clk`` cycles
-     - pipeline, open packet, skid buffer, ``TBL_CMD``, ``TBL_CFG``, ``LANE_DIS``,
-       counters, the core side of the command channel
+     - pipeline, open packet, skid buffer, ``TBL_CMD``, ``TBL_CFG``, ``LANE_DIS``
+       with ``LOCAL_DIS``, counters, the core side of the command channel
      - table words, ``RDBK0`` to ``RDBK7``
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
      - register port, the register side of the command channel
-     - ``STAGE0`` to ``STAGE7``, ``LANE_DIS``, table words
+     - ``STAGE0`` to ``STAGE7``, ``LANE_DIS`` with ``LOCAL_DIS``, table words
 
 The minimum length is the synchronizer's two cycles and one cycle of synchronized
 reset, rounded up by one for the sampling uncertainty. One cycle of synchronized

@@ -1,0 +1,297 @@
+Local-delivery disable
+======================
+
+Release 1.5 adds ``LOCAL_DIS``, bit 31 of ``LANE_DIS`` (0x0440), which stops
+local delivery for every packet that takes it, and sets the revision in ``ID``
+bits 15:8 to 2. It is made in metal and vias alone on the routed layout of
+release 1.4 (``bfe12_1200``), from its spare cells and revision ties, as the
+level ``bfe12_1200_eco``. Every cell of release 1.4 keeps its master and
+place, fill included, and the outline, pins, pin order, limits, latency of 6
+cycles and rate of one chunk a cycle stay. The interface document gives the
+field, its order against packets and writes, and what revisions 0 to 2 read.
+
+Function
+--------
+
+While ``LOCAL_DIS`` is set, a packet that takes it goes out with ``eg_local``
+low. The masked chunks, the residual with its local bit, the copy vector and
+the error flag are those of the same packet with the field clear. A packet
+takes the field when its first beat is taken, as it takes ``LANE_DIS`` and
+``TBL_CFG``.
+
+The local flag is formed behind E1. ``bfe_resid`` computes ``local_bit`` from
+the packet's local position (``packet_local``, sampled on the opening beat)
+and the E1 chunk, and the bit rides the control delay line to E5, where
+``e5_local`` accumulates it over the packet. The change adds one register
+beside ``packet_disable`` that samples ``LOCAL_DIS`` on the opening beat, and
+masks ``local_bit`` with it before the delay line. The field therefore acts on
+whole packets, holds through backpressure like the other bits of the same
+beat, and adds no stage.
+
+Place in the register map
+-------------------------
+
+The field is a bit of 0x0440, whose decode, write enable, clock gate, reset and
+read path the core already has. A new address would take a decode of 9 address
+bits, a write enable and a clock gate of its own, about ten gates more. Bit 31
+is clear of the lane bits at any legal lane count (8 to 14), as it is of any
+later growth of them. The register side keeps only the payload bits that the
+core reads, and synthesis left out ``channel_wdata[31:29]`` and
+``channel_wdata[15:12]``, so bit 31 takes one more spare flop, the payload
+register of that bit. A bit from 16 to 28 would have saved it. The cost of the
+flop was taken for a field that stays apart from the lane bits and from the
+``TBL_CFG`` layout at the same offsets.
+
+RTL
+---
+
+The patch ``eco/local_disable.patch`` changes a copy of the grade's sources:
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - change
+   * - ``bfe_core_cfg``
+     - ``local_disable`` loads ``channel_wdata[31]`` with ``lane_disable``,
+       on ``u_lane_disable_gate``, 0 in reset; 0x0440 reads it in bit 31
+   * - ``bfe_ingress``
+     - ``packet_local_disable`` samples it on ``u_disable_gate``, beside
+       ``packet_disable``
+   * - ``bfe_resid``
+     - ``local_bit`` is masked by ``!packet_local_disable``
+   * - ``bfe_regs``
+     - ``REVISION`` is 2
+   * - top
+     - the two new signals
+
+Synthesis of the patched RTL gives the netlist that the sign-off's equivalence
+check compares with the routed layout, register by register. It keeps
+``u_regs.channel_wdata[31]``, since the core now reads it.
+
+Netlist edits
+-------------
+
+The edits name cells and the nets on their pins in the routed database of
+release 1.4, which make rebuilds byte for byte. Net names below are those of
+that database. A spare's input leaves its cluster's tie net for the net given,
+and its output gets a new net. The distance is from the spare to the nearest
+pin of the net that it joins, or between the two cells, in the placed layout,
+against the reach of 45 um (27 um for the ingress cluster) of Spare cells and
+revision field of the 1,200 MHz grade, Reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - spare
+     - inputs
+     - output
+     - distance
+   * - payload ``channel_wdata[31]``
+     - ``spare_north_05_sdfhx1_0``
+     - ``D`` on ``net22249`` (``cfg_wdata[31]`` at the ``STAGE`` registers),
+       ``CLK`` on ``clknet_leaf_0__022387_`` (payload gate leaf)
+     - ``QN``, the bit inverted
+     - 13.7 um, 3.1 um
+   * - reset of ``local_disable``
+     - ``spare_north_05_nor2x1_0``
+     - the payload flop's ``QN``, ``net13900`` (core reset, as at the
+       ``lane_disable`` inputs)
+     - ``D`` of ``local_disable``
+     - 1.8 um
+   * - ``local_disable``
+     - ``spare_north_05_sdfhx1_1``
+     - ``CLK`` on ``_022390_`` (``u_lane_disable_gate``)
+     - ``QN``, the field inverted
+     - 1.3 um
+   * - read term
+     - ``spare_north_05_nor2x1_1``
+     - ``_042193_`` (address is not 0x0440, the decode of the
+       ``lane_disable`` read bits), ``local_disable`` ``QN``
+     - 0x0440 read with the field set
+     - 2.2 um
+   * - read data bit 31
+     - ``spare_north_05_ao22x1_2``
+     - ``A1`` on ``net10913`` (the released read data bit 31), ``B1`` the
+       read term, ``A2`` and ``B2`` on the cluster's ``TIEHIx1``
+     - ``D`` of ``u_core_cfg.channel_rdata[31]``
+     - 3.2 um
+   * - constant 1
+     - ``spare_north_05_tiehix1_0``
+     -
+     - ``A2`` and ``B2`` of the AO22
+     - 1.2 um
+   * - ``local_disable`` true
+     - ``spare_ingress_01_invx1_4``
+     - ``local_disable`` ``QN``
+     - ``D`` of ``packet_local_disable``
+     - 15.1 um
+   * - ``packet_local_disable``
+     - ``spare_ingress_01_sdfhx1_1``
+     - ``CLK`` on ``_022418_`` (``u_disable_gate``)
+     - ``QN``, the packet's field inverted
+     - 8.0 um
+   * - local bit mask
+     - ``spare_ingress_01_nand2x1_0``
+     - ``_024568_`` (the AND4 of the local position match), the packet flop's
+       ``QN``
+     - ``A`` of ``_071890_``, in place of the inverter ``_051598_``
+     - 16.2 um, 21.1 um
+   * - ``ID`` bit 8
+     - ``spare_revision_0`` (``TIELOx1``)
+     -
+     - ``_042049_``, taken from ``u_regs.u_revision.g_bit[0].g_high.u_tie``
+     - 0.8 um
+   * - ``ID`` bit 9
+     - ``spare_revision_1`` (``TIEHIx1``)
+     -
+     - ``_042055_``, taken from ``u_regs.u_revision.g_bit[1].g_low.u_tie``
+     - 0.2 um
+
+Released cells that change their connections:
+
+- ``_071890_`` pin ``A`` takes the NAND2. ``_051598_`` keeps its input and
+  loses its output net, so it drives nothing.
+- ``u_core_cfg.channel_rdata[31]`` pin ``D`` takes the AO22.
+- ``u_regs.u_revision`` tie cells lose their output nets.
+- The scan inputs of ``u_regs.channel_address[0]`` and
+  ``u_ingress.packet_disable[0]`` take the new flops (Scan, below).
+- The hold buffer ``hold32299`` moves (Setup of the ingress path, below).
+
+Every new wire is within the reach. The longest, 21.1 um from the NAND2 to
+``_071890_``, replaces 4.6 um from ``_051598_``, and the net of the AND4
+shortens from 35 um (to ``_051598_``) to about 28 um (to the NAND2), so the
+mask adds the NAND2's delay in place of the inverter's on that branch. The
+released worst path into ``u_resid.g_stage[2].beat_bits[3]`` at SS (+80.9 ps)
+comes through the other input of ``_071890_``. The read term adds a NOR2 and
+an AO22 to a path with 259 ps of setup slack at SS.
+
+Spares taken: 3 ``SDFHx1``, 2 ``NOR2x1``, 1 ``AO22x1``, 1 ``NAND2x1``, 1
+``INVx1``, 1 ``TIEHIx1`` and 2 revision ties, 11 of 924. Cluster ``north_05``
+keeps 2 AO22, 2 NAND2, 5 inverters, both buffers and its ties, and
+``ingress_01`` keeps one flop, 3 AO22, 1 NAND2, 2 NOR2, 4 inverters and its
+buffers. Every other cluster is untouched.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - clock
+     - enable
+     - reset
+     - scan
+   * - payload bit 31
+     - ``reg_clk``, leaf of ``u_regs.u_payload_gate``
+     - the payload gate (a core-bound access starts)
+     - none, as the other payload bits
+     - chain 7, between ``u_regs.channel_wdata[10]`` and
+       ``u_regs.channel_address[0]``
+   * - ``local_disable``
+     - ``core_clk``, ``u_lane_disable_gate``
+     - a write to 0x0440, or the reset
+     - through ``D``: NOR2 of the payload ``QN`` and the core reset
+     - chain 0, after ``u_core_cfg.lane_disable[1]``
+   * - ``packet_local_disable``
+     - ``core_clk``, ``u_ingress.u_disable_gate``
+     - an opening beat taken, or the reset
+     - none, as ``packet_disable``; the reset loads the cleared field
+     - chain 0, after ``local_disable`` and before
+       ``u_ingress.packet_disable[0]``
+
+Each flop joins the gated clock net of the registers whose load condition it
+shares, so it takes that gate's enable with no hold multiplexer and arrives
+with those registers. Each net gains one clock pin (about 0.6 fF) and a stub
+of 1 to 8 um, against 12 to 15 sinks already. Its arrival moves by about 1 ps,
+which is below the released hold margins on these registers (lane disable
+read and scan hops, +4.0 ps at FF at the least anywhere). None of the new
+flops is a port register of ``core_clk``, so the port register skew of
+41.65 ps is not affected. The payload flop is a port register of ``reg_clk``
+(``cfg_wdata[31]``), at the arrival of the other payload registers on the same
+leaf, far inside its 5 ns budget.
+
+The payload bit crosses to the core as the other payload bits do: it is held
+while the command channel is busy and is read only after the synchronized
+request. The crossing is listed with them in the sign-off configuration. The
+constraints time it by clock, so it needs no new line.
+
+Scan
+----
+
+Each flop joins the nearest chain of its clock, where the chain passes its own
+gated net: ``SI`` from the previous register's ``QN``, ``QN`` to the next
+register's ``SI``, ``SE`` on the scan enable net of the next register. Chain 0
+grows from 2,703 to 2,705 registers and chain 7 from 331 to 332. The scan shift
+simulation and the floorplan check read the chains from the ECO's own chain
+list. The new hops are 3 to 16 um long between registers on the same or a
+neighbouring gate of the same clock, as the hops that they replace.
+
+Revision 2
+----------
+
+Revision 1 has ``TIEHIx1`` on bit 8 and ``TIELOx1`` on bits 9 to 15. Revision 2
+moves bit 8 to ``spare_revision_0`` (``TIELOx1``) and bit 9 to
+``spare_revision_1`` (``TIEHIx1``). Bits 10 to 15 stay. The released tie cells
+of bits 8 and 9 keep their places with open outputs, so a later change can move
+the bits back.
+
+Setup of the ingress path
+-------------------------
+
+Setup at SS of release 1.4 rests on ``in_len[0]`` to
+``u_ingress.e1_frame_error`` at +4.6 ps. Its AND3 ``_072168_`` joins three
+branches, and the hold buffer ``hold32299`` stands between the AND3 and the
+flop, on all three:
+
+.. list-table::
+   :header-rows: 1
+
+   * - AND3 input
+     - setup at SS
+     - hold at FF
+     - hold buffers
+   * - ``A``, from ``in_last``
+     - +45.3 ps
+     - +27.7 ps
+     - ``hold28172``, ``hold28173``
+   * - ``B``, from ``in_first`` and ``in_valid``
+     - +33.4 ps
+     - +61.9 ps
+     -
+   * - ``C``, from ``in_len[0]`` and ``in_last``
+     - +4.6 ps
+     - +30.2 ps
+     - ``hold28178``, ``hold28179``
+
+Only branch ``A`` needs the buffer after the AND3 for hold. The change moves
+``hold32299`` onto ``A``, between ``hold28173`` and the AND3, and joins the
+AND3's output to the flop. Branch ``A`` keeps its delay and its hold, and
+branches ``B`` and ``C`` lose one BUFx2 (26.3 ps at SS, 11.5 ps at FF). Setup
+through ``C`` should rise to about +30 ps at SS, and hold through it fall to
+about +18 ps at FF, above the 11 ps margin. The cells are within 1.6 um of one
+another.
+
+Layers
+------
+
+The edits change only metal and vias. The router rebuilds each net whose pins
+change, and may move wires of neighbouring nets to make room, so the layers
+that change are read from the routed result, and the sign-off's ``[frozen]``
+table lists every layer that keeps its shapes. The nets that the change
+rebuilds have wires on M1 to M7 in release 1.4 (``net10913`` runs 61 um on
+M7), so the chip team should expect the signal layers M1 to M7 and their
+vias, and no change to M8, M9 and their vias (the power grid). The record of
+the ECO run gives the list of changed masks.
+
+Clusters and tracks
+-------------------
+
+The edits use clusters ``north_05`` (at x = 322 um, y = 136 um, beside the
+core configuration and the payload registers) and ``ingress_01`` (x = 308 um,
+y = 135 um), and the revision spares. M2 has 5% or less left around 17 of the
+48 clusters in the south band. These two clusters lie in the north band,
+where the track table of release 1.4 leaves more room on M2 and M3 than in the
+south band.
