@@ -20,6 +20,7 @@ include tools/flow.mk
 include tools/checks.mk
 include tools/views.mk
 include tools/eco.mk
+include tools/eco_metal.mk
 
 .PHONY: all test model-test cases bench early ci-checks views signoff signoff-level signoff-checks
 
@@ -51,6 +52,10 @@ bfe12-%:
 
 bfe12_1200-%:
 	$(MAKE) --no-print-directory TOP=bfe12_1200 $*
+
+# the metal-only change of release 1.5 on the grade's layout
+bfe12_1200_eco-%:
+	$(MAKE) --no-print-directory TOP=bfe12_1200 metal-$*
 
 # cells of the placed layout against the approved list, and its spare cells
 ci-checks: $(LAYOUT_RESULTS)/3_6_place_repair_timing.def

@@ -9,6 +9,8 @@ import klayout.lay as lay
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--cells", required=True, help="listing of the cells: name, master, x and y in um")
+parser.add_argument("--nets", help="listing of the nets whose wires are drawn, one a line")
+parser.add_argument("--window", nargs=4, type=float, metavar=("X1", "Y1", "X2", "Y2"), help="area drawn, in um")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -31,12 +33,31 @@ for line in open(args.cells):
 if not cells:
     raise SystemExit("eco_image: the listing of cells is empty")
 
+# wire segments of the listed nets, centre lines from the routing
+segments = []
+if args.nets:
+    wanted = {line.strip() for line in open(args.nets) if line.strip()}
+    block = text[text.index("\nNETS "):text.index("END NETS")]
+    for entry in block.split("\n    - ")[1:]:
+        name = entry.split()[0].replace("\\", "")
+        if name not in wanted:
+            continue
+        wanted.discard(name)
+        for match in re.finditer(r"\( (\d+) (\d+)(?: \d+)? \) \( (\d+|\*) (\d+|\*)(?: \d+)? \)", entry):
+            x1, y1 = int(match.group(1)), int(match.group(2))
+            x2 = x1 if match.group(3) == "*" else int(match.group(3))
+            y2 = y1 if match.group(4) == "*" else int(match.group(4))
+            segments.append((x1 / units, y1 / units, x2 / units, y2 / units))
+    if wanted:
+        raise SystemExit(f"eco_image: {len(wanted)} listed nets are not in the layout, such as {sorted(wanted)[0]}")
+
 layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("bfe")
 outline = layout.layer(1, 0)
 macro_layer = layout.layer(2, 0)
 marker = layout.layer(3, 0)
+wire = layout.layer(4, 0)
 edge = 0.6
 for box in ((die[0], die[1], die[2], die[1] + edge), (die[0], die[3] - edge, die[2], die[3]),
             (die[0], die[1], die[0] + edge, die[3]), (die[2] - edge, die[1], die[2], die[3])):
@@ -44,8 +65,12 @@ for box in ((die[0], die[1], die[2], die[1] + edge), (die[0], die[3] - edge, die
 for x, y, orient in macros:
     width, height = (84.0, 33.25) if orient in ("E", "W", "FE", "FW") else (33.25, 84.0)
     top.shapes(macro_layer).insert(db.DBox(x, y, x + width, y + height))
+size = 1.5 if args.window is None else 0.3
 for name, x, y in cells:
-    top.shapes(marker).insert(db.DBox(x - 1.5, y - 1.5, x + 1.5, y + 1.5))
+    top.shapes(marker).insert(db.DBox(x - size, y - size, x + size, y + size))
+width = 0.6 if args.window is None else 0.08
+for x1, y1, x2, y2 in segments:
+    top.shapes(wire).insert(db.DBox(min(x1, x2) - width, min(y1, y2) - width, max(x1, x2) + width, max(y1, y2) + width))
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -53,7 +78,7 @@ view.set_config("grid-visible", "false")
 index = view.show_layout(layout, False)
 view.active_cellview_index = index
 view.cellview(index).cell = top
-for layer, colour, pattern in ((outline, 0x000000, 0), (macro_layer, 0x8080a0, 0), (marker, 0xe00000, 0)):
+for layer, colour, pattern in ((outline, 0x000000, 0), (macro_layer, 0x8080a0, 0), (marker, 0xe00000, 0), (wire, 0x0050e0, 0)):
     properties = lay.LayerPropertiesNode()
     properties.source_layer_index = layer
     properties.source = f"{layout.get_info(layer).layer}/0@1"
@@ -62,6 +87,11 @@ for layer, colour, pattern in ((outline, 0x000000, 0), (macro_layer, 0x8080a0, 0
     properties.dither_pattern = pattern
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
-view.zoom_fit()
-view.save_image(args.out, 900, 240)
-print(f"eco_image: {len(cells)} cells marked")
+if args.window is None:
+    view.zoom_fit()
+    view.save_image(args.out, 900, 240)
+else:
+    view.zoom_box(db.DBox(*args.window))
+    width_um, height_um = args.window[2] - args.window[0], args.window[3] - args.window[1]
+    view.save_image(args.out, 900, max(100, int(900 * height_um / width_um)))
+print(f"eco_image: {len(cells)} cells marked, {len(segments)} wire segments drawn")

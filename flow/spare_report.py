@@ -145,6 +145,26 @@ def main():
         size = masters[item["master"]]
         return item["x"] + size["width"] / 2, item["y"] + size["height"] / 2
 
+    # a taken spare has left its cluster's tie-low net on every input and drives
+    # logic from its output
+    taken = []
+
+    def check_taken(name, master, ties):
+        taken.append(name)
+        for pin, direction in masters[master]["pins"].items():
+            if pin in ("VDD", "VSS"):
+                continue
+            net = netlist.net_of.get((name, pin))
+            if net is None:
+                miss(f"taken spare {name}/{pin} is open")
+            elif direction == "INPUT":
+                driver = netlist.driver.get(net)
+                if driver is not None and driver[0] in ties and driver[1] == "L" \
+                        and not any(fnmatchcase(driver[0], pattern) for pattern in used_patterns):
+                    miss(f"taken spare {name}/{pin} is still tied low by {driver[0]}")
+            elif direction == "OUTPUT" and not loads.get(net):
+                miss(f"taken spare {name}/{pin} drives nothing")
+
     # clusters by name
     clusters = defaultdict(list)
     revision_spares = {}
@@ -176,6 +196,7 @@ def main():
         for name in members:
             master = components[name]["master"]
             if any(fnmatchcase(name, pattern) for pattern in used_patterns):
+                check_taken(name, master, ties)
                 continue
             for pin, direction in masters[master]["pins"].items():
                 if pin in ("VDD", "VSS"):
@@ -213,16 +234,12 @@ def main():
         bits[int(match.group(1))] = name
     if sorted(bits) != list(range(8)) or len(revision_ties) != 8:
         miss(f"revision tie cells for bits {sorted(bits)}, expected one for each of bits 0 to 7")
+    # A bit moved by a metal change is driven by its spare, whose name the
+    # change lists as taken, and the tie cell beside it drives nothing.
     value = 0
+    moved = []
     for bit, name in sorted(bits.items()):
         kind = tie_kind(components[name]["master"])
-        value |= (kind == "TIEHI") << bit
-        net = netlist.net_of.get((name, TIE_OUTPUT[kind]))
-        users = [load for load in loads.get(net, []) if not load[0].startswith("spare_")]
-        if not users:
-            miss(f"revision bit {bit} ({name}) drives no logic")
-        if netlist.driver.get(net) != (name, TIE_OUTPUT[kind]):
-            miss(f"revision bit {bit} is not driven by its own tie cell")
         spare = revision_spares.get(bit)
         if spare is None:
             miss(f"revision bit {bit} has no spare tie cell")
@@ -234,8 +251,19 @@ def main():
         (x, y), (spare_x, spare_y) = centre(name), centre(spare)
         if abs(x - spare_x) + abs(y - spare_y) > 5.0:
             miss(f"{spare} lies {abs(x - spare_x) + abs(y - spare_y):.1f} um from {name}")
-        if loads.get(netlist.net_of.get((spare, TIE_OUTPUT[spare_kind]))):
-            miss(f"{spare} drives logic")
+        driver, driver_kind, idle = name, kind, spare
+        if any(fnmatchcase(spare, pattern) for pattern in used_patterns):
+            driver, driver_kind, idle = spare, spare_kind, name
+            moved.append(bit)
+        value |= (driver_kind == "TIEHI") << bit
+        net = netlist.net_of.get((driver, TIE_OUTPUT[driver_kind]))
+        users = [load for load in loads.get(net, []) if not load[0].startswith("spare_")]
+        if not users:
+            miss(f"revision bit {bit} ({driver}) drives no logic")
+        if net is None or netlist.driver.get(net) != (driver, TIE_OUTPUT[driver_kind]):
+            miss(f"revision bit {bit} is not driven by {driver} alone")
+        if loads.get(netlist.net_of.get((idle, TIE_OUTPUT[tie_kind(components[idle]['master'])]))):
+            miss(f"{idle} drives logic beside {driver} on revision bit {bit}")
 
     # reach: every standard cell of the function within the bound of a cluster
     centres = {}
@@ -303,9 +331,20 @@ def main():
     for name, (distance, inst, count) in sorted(critical_farthest.items()):
         print(f"spare_report: class {name}, {count} cells: farthest {inst} at {distance:.1f} um, "
               f"bound {args.critical_reach:.1f} um")
+    for pattern in used_patterns:
+        if not any(fnmatchcase(name, pattern) for name in spares):
+            miss(f"no spare matches the taken name {pattern}")
     if used_patterns:
-        print(f"spare_report: spares taken by a change, not checked for tie-off: {' '.join(used_patterns)}")
-    print(f"spare_report: revision field reads 0x{value:02X}")
+        print()
+        print(f"{'taken spare':<32} {'master':<24} {'region':<12} {'x um':>8} {'y um':>8}")
+        for name in sorted(taken + [revision_spares[bit] for bit in moved]):
+            x, y = centre(name)
+            match = CLUSTER_NAME.match(name)
+            region = f"{match.group(1)}{match.group(2)}" if match else "revision"
+            print(f"{name:<32} {components[name]['master']:<24} {region:<12} {x:>8.2f} {y:>8.2f}")
+        print(f"spare_report: {len(taken) + len(moved)} spares taken by a change, the other "
+              f"{len(spares) - len(taken) - len(moved)} tied off as placed")
+    print(f"spare_report: revision field reads 0x{value:02X}" + (f", bits {moved} moved to their spares" if moved else ""))
     if args.tech_lef:
         report_tracks(args.layout, args.tech_lef, centres)
     if args.listing:
