@@ -85,7 +85,7 @@ $(CHECKS_DIR)/spares.lst:
 TEST_STEPS := model-test bench eco-bench e2-hold synth synth-equiv place layout-equiv scan-check xcheck early ci-checks \
   bfe12-bench bfe12-e2-hold bfe12-synth bfe12-synth-equiv bfe12-place bfe12-layout-equiv bfe12-scan-check bfe12-early \
   bfe12-ci-checks bfe12_1200-rtl-same bfe12_1200-bench bfe12_1200-synth bfe12_1200-synth-equiv bfe12_1200-rtl-equiv bfe12_1200-place \
-  bfe12_1200-early bfe12_1200-ci-checks
+  bfe12_1200-early bfe12_1200-ci-checks bfe12_1200_eco-bench
 
 test:
 	@passed=0; \
@@ -109,7 +109,7 @@ SIGNOFF_FLAGS ?=
 
 # every level in turn: release 1.0, the ECO of release 1.1 on its routed
 # layout, the 12-lane derivative of release 1.2 and its 1,200 MHz grade, with
-# the spare cells of release 1.4
+# the spare cells of release 1.4, and the metal-only change of release 1.5 on it
 signoff:
 	$(MAKE) --no-print-directory signoff-level TOP=bfe
 	$(MAKE) --no-print-directory eco-views
@@ -117,6 +117,7 @@ signoff:
 	$(MAKE) --no-print-directory eco-checks
 	$(MAKE) --no-print-directory signoff-level TOP=bfe12
 	$(MAKE) --no-print-directory signoff-level TOP=bfe12_1200
+	$(MAKE) --no-print-directory bfe12_1200_eco-signoff
 
 # one level from its sources; the planted faults of the sign-off run read the
 # placed netlist as well

@@ -616,3 +616,64 @@ chains and the sign-off's checks. It found the faults below.
        each cell's entries over both supplies.
      - Counted on ``VDD`` alone: 0.096 uW at TT for the final mix.
      - the plan's cost table
+
+Local-delivery disable
+----------------------
+
+The plan of release 1.5 (Local-delivery disable) was reviewed against the
+requirements, the specification and the plan alone. The reviewer traced each
+named net of the routed release 1.4 netlist and evaluated its cone (the 0x0440
+decode on all 512 addresses, the local position match on all 131,072 cases),
+worked the polarity of every ``QN``-only flop, the reset and the per-packet
+sampling through write and packet sequences, checked the scan neighbours, and
+timed the ingress path at SS and FF on the released parasitics. It found no
+serious fault and the minor ones below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - L-1
+     - minor
+     - ``_051598_`` keeps its input, so the AND4 net keeps its 35 um leg and
+       gains a branch, about 50 um in all, instead of shrinking to 28 um. The
+       new leg is 27.5 um, over the ingress reach of 27 um and longer than the
+       21.1 um given as the longest new wire.
+     - The plan gives the leg and the net as they are, and why the leg costs
+       no endpoint: the path through the AND4 into
+       ``u_resid.g_stage[2].beat_bits[3]`` keeps 232 ps of setup at SS.
+     - the change's timing report, through ``spare_ingress_01_nand2x1_0``
+       (+206.4 ps at SS); run ``route-bfe12-1200-eco``
+   * - L-2
+     - minor
+     - Branch ``B`` of ``_072168_`` was listed without hold buffers, but
+       ``hold28176`` and ``hold28177`` sit on it. The list of released cells
+       that change left out ``_072168_`` and ``u_ingress.e1_frame_error``.
+     - Table and list corrected. No slack changes.
+     - the change's timing report at SS and FF for
+       ``u_ingress.e1_frame_error``
+   * - L-3
+     - minor
+     - The plan named the 11 spares but not their place in ``BFE_SPARE_USED``.
+       Without it the spare report fails on the first input off its tie net,
+       and the floorplan check on the three taken flops in chains 0 and 7.
+     - The level's settings list them (``METAL_SPARES_USED``) and pass them as
+       ``BFE_SPARE_USED``. The spare report now also fails a taken spare with
+       an input still on its cluster's tie net.
+     - ``make bfe12_1200_eco-checks`` (spare report and floorplan check
+       pass); planted fault ``taken_spare_input_tied``
+   * - L-4
+     - minor
+     - ``net10913`` runs 68.8 um on M7, not 61 um. ``north_05`` keeps three
+       buffers and only its ``TIELOx1``. The clock shift of about 1 ps is not
+       shown for ``_022418_``, where the new pin and stub add about a quarter
+       of its load.
+     - Figures corrected. The record of the change gives the arrivals on
+       ``_022390_`` and ``_022418_`` before and after.
+     - run ``route-bfe12-1200-eco``
+

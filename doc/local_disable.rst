@@ -67,7 +67,11 @@ The patch ``eco/local_disable.patch`` changes a copy of the grade's sources:
 
 Synthesis of the patched RTL gives the netlist that the sign-off's equivalence
 check compares with the routed layout, register by register. It keeps
-``u_regs.channel_wdata[31]``, since the core now reads it.
+``u_regs.channel_wdata[31]``, since the core now reads it. The taken spare
+flops keep their base-layer names, so the project's own equivalence check of
+the routed netlist is told which register of the patched RTL each one holds
+(``METAL_REGISTER_MAP`` of the level's settings). It renames the three cells
+in its copy of the netlist and then proves every register.
 
 Netlist edits
 -------------
@@ -137,7 +141,7 @@ revision field of the 1,200 MHz grade, Reach.
      - ``_024568_`` (the AND4 of the local position match), the packet flop's
        ``QN``
      - ``A`` of ``_071890_``, in place of the inverter ``_051598_``
-     - 16.2 um, 21.1 um
+     - 27.5 um from the AND4, 21.1 um
    * - ``ID`` bit 8
      - ``spare_revision_0`` (``TIELOx1``)
      -
@@ -151,27 +155,33 @@ revision field of the 1,200 MHz grade, Reach.
 
 Released cells that change their connections:
 
-- ``_071890_`` pin ``A`` takes the NAND2. ``_051598_`` keeps its input and
-  loses its output net, so it drives nothing.
+- ``_071890_`` pin ``A`` takes the NAND2. ``_051598_`` keeps its input, so
+  that no input is left open, and loses its output net, so it drives nothing.
 - ``u_core_cfg.channel_rdata[31]`` pin ``D`` takes the AO22.
+- ``_072168_`` drives ``u_ingress.e1_frame_error`` pin ``D`` directly.
 - ``u_regs.u_revision`` tie cells lose their output nets.
 - The scan inputs of ``u_regs.channel_address[0]`` and
   ``u_ingress.packet_disable[0]`` take the new flops (Scan, below).
 - The hold buffer ``hold32299`` moves (Setup of the ingress path, below).
 
-Every new wire is within the reach. The longest, 21.1 um from the NAND2 to
-``_071890_``, replaces 4.6 um from ``_051598_``, and the net of the AND4
-shortens from 35 um (to ``_051598_``) to about 28 um (to the NAND2), so the
-mask adds the NAND2's delay in place of the inverter's on that branch. The
-released worst path into ``u_resid.g_stage[2].beat_bits[3]`` at SS (+80.9 ps)
-comes through the other input of ``_071890_``. The read term adds a NOR2 and
-an AO22 to a path with 259 ps of setup slack at SS.
+Every new wire is within the general reach of 45 um. The longest leg, 27.5 um
+from the AND4 ``_051597_`` to the NAND2, is 0.5 um over the ingress reach. The
+AND4 is a cell of the residual unit placed in the ingress area, and the path
+through it into ``u_resid.g_stage[2].beat_bits[3]`` keeps 232 ps of setup at
+SS in release 1.4, so the leg and the NAND2 in place of the inverter cost no
+endpoint. The AND4 net keeps its leg to ``_051598_`` and gains the new one,
+about 50 um in all. The released worst path into that register at SS
+(+80.9 ps) comes through the other input of ``_071890_``. The read term adds a
+NOR2 and an AO22 to a path with 259 ps of setup slack at SS.
 
 Spares taken: 3 ``SDFHx1``, 2 ``NOR2x1``, 1 ``AO22x1``, 1 ``NAND2x1``, 1
-``INVx1``, 1 ``TIEHIx1`` and 2 revision ties, 11 of 924. Cluster ``north_05``
-keeps 2 AO22, 2 NAND2, 5 inverters, both buffers and its ties, and
-``ingress_01`` keeps one flop, 3 AO22, 1 NAND2, 2 NOR2, 4 inverters and its
-buffers. Every other cluster is untouched.
+``INVx1``, 1 ``TIEHIx1`` and 2 revision ties, 11 of 924. They are listed by
+name in ``METAL_SPARES_USED`` of ``flow/levels/bfe12_1200_eco.mk``, which the
+level passes to the spare report and the floorplan check as
+``BFE_SPARE_USED``. Cluster ``north_05`` keeps 2 AO22, 2 NAND2, 5 inverters,
+its three buffers and its ``TIELOx1``, and ``ingress_01`` keeps one flop, 3
+AO22, 1 NAND2, 2 NOR2, 4 inverters, its three buffers and both ties. Every
+other cluster is untouched.
 
 Registers
 ---------
@@ -205,9 +215,11 @@ Registers
 Each flop joins the gated clock net of the registers whose load condition it
 shares, so it takes that gate's enable with no hold multiplexer and arrives
 with those registers. Each net gains one clock pin (about 0.6 fF) and a stub
-of 1 to 8 um, against 12 to 15 sinks already. Its arrival moves by about 1 ps,
-which is below the released hold margins on these registers (lane disable
-read and scan hops, +4.0 ps at FF at the least anywhere). None of the new
+of 1 to 8 um, against 12 to 15 sinks already. On ``_022418_`` (7.7 fF on an
+ICGx3) that is about a quarter more load, so its registers' clock can move by
+a few ps. The tightest hold that it can reach, the scan hop into
+``u_ingress.packet_disable[0]``, keeps 18.0 ps at FF in release 1.4. The
+record of the change gives the arrivals before and after. None of the new
 flops is a port register of ``core_clk``, so the port register skew of
 41.65 ps is not affected. The payload flop is a port register of ``reg_clk``
 (``cfg_wdata[31]``), at the arrival of the other payload registers on the same
@@ -260,7 +272,7 @@ flop, on all three:
    * - ``B``, from ``in_first`` and ``in_valid``
      - +33.4 ps
      - +61.9 ps
-     -
+     - ``hold28176``, ``hold28177``
    * - ``C``, from ``in_len[0]`` and ``in_last``
      - +4.6 ps
      - +30.2 ps
@@ -281,7 +293,7 @@ The edits change only metal and vias. The router rebuilds each net whose pins
 change, and may move wires of neighbouring nets to make room, so the layers
 that change are read from the routed result, and the sign-off's ``[frozen]``
 table lists every layer that keeps its shapes. The nets that the change
-rebuilds have wires on M1 to M7 in release 1.4 (``net10913`` runs 61 um on
+rebuilds have wires on M1 to M7 in release 1.4 (``net10913`` runs 68.8 um on
 M7), so the chip team should expect the signal layers M1 to M7 and their
 vias, and no change to M8, M9 and their vias (the power grid). The record of
 the ECO run gives the list of changed masks.

@@ -661,3 +661,68 @@ Not covered in release 1.4: no change yet uses a spare, so the procedure for
 taking one (Integration notes, Release 1.4) and the ``BFE_SPARE_USED`` path of
 the spare report and the floorplan check have not run on a changed layout.
 
+
+Release 1.5
+-----------
+
+The level ``bfe12_1200_eco`` runs the grade's copy of the sources with
+``eco/local_disable.patch`` applied (``make bfe12_1200_eco-src``). The patch
+changes the RTL, the reference model, its vector generator and tests, and the
+testbench. The test changes were written from the Interface document alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - what it adds for ``LOCAL_DIS`` and revision 2
+   * - model tests
+     - ``ID`` at every lane count, write and read back of bit 31, a packet with
+       the field set against the same packet with it clear (chunks, residual,
+       copy vector, error flag and framing equal), every lane disabled, error
+       packets, sampling on the first beat, the core reset clearing the field
+       and the register reset keeping it
+   * - ``regs``
+     - ``ID`` reads 0xBFE0020C; 0x0440 with bit 31, bits 12 to 30 and byte
+       aliases; packets under bit 31 and under bits 30 and 12, which must not
+       disable local delivery
+   * - ``local_disable`` (new)
+     - a read of 0x0440 after power-up; the vectors of ``local_disable.hex``
+       (lane patterns with and without the field on the same traffic, every
+       lane disabled, error packets of each kind, writes in the middle of 8-
+       and 16-beat packets); the first beat swept over every cycle from before
+       ``cfg_req`` to after ``cfg_ack`` of a write that sets or clears the
+       field, with 1-, 4- and 16-beat packets and the local bit in a lane, in
+       the residual, on the first and on the last beat; last beats held by
+       ``eg_ready`` while the value changes; the first access and the first
+       packet after a core reset and after a register reset
+   * - ``core_reset``, ``reg_reset``
+     - the same reset rounds on one table
+   * - ``random``, ``resets``, ``lane_disable``
+     - the field set at random with the lane bits, and checked per packet
+
+The testbench keeps the per-packet rule of ``LANE_DIS`` for the whole value of
+0x0440: a packet takes the value that stood when its first beat was taken,
+from the set of values that can stand between ``cfg_req`` and ``cfg_ack`` of a
+write, so a packet that shows one field of a write without the other fails.
+Every packet's chunks, residual, copy vector and error flag are checked as with
+the field clear. ``local_disable`` takes the sign-off bench's place of the
+second random seed, which runs as an extra bench of the level.
+
+In the sign-off's bench, coverage and mutant checks of the level (run
+``bench-bfe12-1200-eco``), all 16 bench items pass, lines and branches are
+covered to 100% by the design's own bench, and every mutant that the command
+drew was killed. Before the RTL change existed, every new run failed on the
+released RTL (revision 1). Nine wrong variants of the changed RTL were each
+failed by ``local_disable``: the field applied at the egress port, applied to
+the beat that carries the local bit, sampled on every beat, not cleared by the
+core reset, read bit 31 stuck at 0, written from bit 30, placed at bit 12, also
+clearing the copy vector, and revision 1.
+
+Not covered in release 1.5: the interface gives no bound between ``cfg_req``
+and ``cfg_ack``, so the bench cannot see the cycle in which the field changes
+in the core, and a write is checked by the packets whose first beat is taken
+before the request and after the acknowledge. The first packet after a core
+reset is always a length error, since the reset clears ``TBL_CFG`` too, so the
+field is checked on the first packet after ``TBL_CFG`` is written again. With
+the field set at random, ``lane_disable`` checks the local flag under lane
+disable on fewer packets than in revision 1.

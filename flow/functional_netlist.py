@@ -7,6 +7,8 @@ from pathlib import Path
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--drop-port", action="append", required=True)
+parser.add_argument("--rename", action="append", default=[], metavar="CELL=REGISTER",
+                    help="a register of the layout under the name of its register in the RTL")
 parser.add_argument("netlist")
 parser.add_argument("copy")
 args = parser.parse_args()
@@ -27,6 +29,20 @@ for name in args.drop_port:
     text, count = declaration.subn(r"\1wire\2", text, count=1)
     if count != 1:
         sys.exit(f"functional_netlist: {name} is not declared as an output")
+
+# A metal-only change takes spare flops under their base-layer names, so the
+# equivalence check is told which register of the RTL each one holds.
+for pair in args.rename:
+    cell, _, register = pair.partition("=")
+    if not cell or not register:
+        sys.exit(f"functional_netlist: --rename wants CELL=REGISTER, not {pair}")
+    escaped = "\\" + register + " " if re.search(r"[^\w]", register) else register + " "
+    if re.search(r"^\s*\S+\s+" + re.escape(escaped.rstrip()) + r"\s*\(", text, re.MULTILINE):
+        sys.exit(f"functional_netlist: {register} is in {args.netlist} already")
+    instance = re.compile(r"^(\s*\S+\s+)" + re.escape(cell) + r"(\s*\()", re.MULTILINE)
+    text, count = instance.subn(lambda match: match.group(1) + escaped + match.group(2).lstrip(), text)
+    if count != 1:
+        sys.exit(f"functional_netlist: {cell} is {count} cells of {args.netlist}, not one")
 
 start, end = header.span(2)
 text = text[:start] + ",\n    ".join(ports) + text[end:]

@@ -10,5 +10,9 @@ METAL_SPARES_USED := spare_north_05_sdfhx1_0 spare_north_05_sdfhx1_1 spare_north
   spare_north_05_tiehix1_0 spare_north_05_ao22x1_2 spare_ingress_01_invx1_4 spare_ingress_01_sdfhx1_1 \
   spare_ingress_01_nand2x1_0 spare_revision_0 spare_revision_1
 
+# the registers of the patched RTL that the taken spare flops hold
+METAL_REGISTER_MAP := spare_north_05_sdfhx1_0=u_regs.channel_wdata[31]$$_DFF_P_ \
+  spare_north_05_sdfhx1_1=u_core_cfg.local_disable$$_DFF_P_ spare_ingress_01_sdfhx1_1=u_ingress.packet_local_disable$$_DFF_P_
+
 # the abstract and the pin table must equal those of release 1.4
 METAL_VIEWS_DROP_IN := views/release-1.4/bfe12_1200
