@@ -46,12 +46,16 @@ $(EQCHECK_DIR)/reference.v: $(SYNTH_RTL)
 	  --findings $(@D)/reference.findings -o $@ $(SYNTH_RTL) > $(@D)/reference.log 2>&1 \
 	  || { tail -20 $(@D)/reference.log; rm -f $@; exit 1; }
 
+# spare flops that a metal-only change took, under the registers of the RTL
+EQUIV_REGISTER_MAP ?=
+
 # the checker refuses links and inputs in its working folder, so it runs in the
 # real checks folder with the inputs one level below, and the stages of
 # synthesis cut its search to about a tenth
 .PHONY: layout-equiv
 layout-equiv: $(NETLIST) $(EQCHECK_DIR)/reference.v $(SYNTH_DIR)/$(TOP).v flow/functional_netlist.py
-	$(PYTHON) flow/functional_netlist.py --drop-port scan_out $(NETLIST) $(EQCHECK_DIR)/$(TOP).v
+	$(PYTHON) flow/functional_netlist.py --drop-port scan_out $(foreach pair,$(EQUIV_REGISTER_MAP),--rename '$(pair)') \
+	  $(NETLIST) $(EQCHECK_DIR)/$(TOP).v
 	rm -rf $(EQCHECK_DIR)/stages
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/stages
 	printf '%s\n' \

@@ -16,6 +16,12 @@ METAL_CHECKS := $(METAL_DIR)/checks
 METAL_VIEWS := $(METAL_DIR)/views
 METAL_FINAL_NETLIST := $(METAL_CHECKS)/netlists/6_final.v
 
+# in the change's own make, the equivalence checks pair the taken spare flops
+# with the patched RTL's registers
+ifeq ($(LAYOUT_DIR),$(METAL_LAYOUT_DIR))
+EQUIV_REGISTER_MAP := $(METAL_REGISTER_MAP)
+endif
+
 .PHONY: metal-src metal-synth metal-synth-equiv metal-bench metal-layout metal-timing metal-final metal-views \
   metal-checks metal-picture metal-edit metal-signoff
 
@@ -153,7 +159,7 @@ metal-checks: metal-final
 METAL_FAULT_DEF := $(abspath $(METAL_CHECKS))/faults/6_final.def
 METAL_VIEW_FILES := $(addprefix $(METAL_VIEWS)/$(TOP),.lef _ss.lib _tt.lib _ff.lib .v _physical.v _pins.csv)
 
-.PHONY: metal-check-spares-fault metal-scan-fault metal-equiv-fault metal-views-fault
+.PHONY: metal-check-spares-fault metal-scan-fault metal-equiv-fault metal-views-fault metal-hold-margin
 metal-check-spares-fault:
 	$(METAL_MAKE) check-spares CHECK_SPARES_DEF=$(METAL_FAULT_DEF) -o $(METAL_FAULT_DEF)
 
@@ -165,6 +171,11 @@ metal-equiv-fault:
 
 metal-views-fault:
 	$(METAL_MAKE) check-views $(addprefix -o ,$(METAL_VIEW_FILES))
+
+# hold of the changed layout as the router's timer reads it against sign-off,
+# from a sign-off run of the level's timing alone; no hold repair ran
+metal-hold-margin: metal-final
+	$(METAL_MAKE) hold-margin HOLD_SIGNOFF=build/signoff/bfe12_1200_eco-timing HOLD_REPAIRED=
 
 # the whole sign-off of release 1.5 and its own checks
 metal-signoff: metal-views

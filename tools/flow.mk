@@ -168,6 +168,7 @@ $(LAYOUT_REPORTS)/5_1_grt_congestion.png: $(LAYOUT_RESULTS)/5_1_grt.def flow/con
 HOLD_ENDPOINTS ?= 300
 HOLD_DIR = $(CHECKS_DIR)/hold_margin
 HOLD_SIGNOFF ?= build/signoff/$(TOP)
+HOLD_REPAIRED ?= $(LAYOUT_REPORTS)/5_3_eco_hold_repaired.csv
 
 $(LAYOUT_RESULTS)/6_final_vias.spef: $(LAYOUT_RESULTS)/6_final.def flow/extract_vias.tcl
 	lefs="$$($(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed -n 's/^[A-Z_]*: //p')"; \
@@ -189,7 +190,7 @@ hold-margin: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final_vias.spef f
 	HOLD_REPORT=$(HOLD_DIR)/signoff.csv openroad -exit -no_init -no_splash flow/hold_signoff_view.tcl \
 	  > $(HOLD_DIR)/signoff.log 2>&1 || { tail -5 $(HOLD_DIR)/signoff.log; exit 1; }
 	$(PYTHON) flow/hold_margin.py --eco $(HOLD_DIR)/eco.csv --signoff $(HOLD_DIR)/signoff.csv \
-	  --repaired $(LAYOUT_REPORTS)/5_3_eco_hold_repaired.csv --count $(HOLD_ENDPOINTS) > $(HOLD_DIR)/margin.txt; \
+	  $(if $(HOLD_REPAIRED),--repaired $(HOLD_REPAIRED)) --count $(HOLD_ENDPOINTS) > $(HOLD_DIR)/margin.txt; \
 	  status=$$?; cat $(HOLD_DIR)/margin.txt; exit $$status
 
 # clock arrival of the spare flops on the final layout
