@@ -117,15 +117,10 @@ revision field of the 1,200 MHz grade, Reach.
      - 2.2 um
    * - read data bit 31
      - ``spare_north_05_ao22x1_2``
-     - ``A1`` on ``net10913`` (the released read data bit 31), ``B1`` the
-       read term, ``A2`` and ``B2`` on the cluster's ``TIEHIx1``
+     - ``A1`` and ``A2`` on ``net10913`` (the released read data bit 31),
+       ``B1`` and ``B2`` on the read term
      - ``D`` of ``u_core_cfg.channel_rdata[31]``
      - 3.2 um
-   * - constant 1
-     - ``spare_north_05_tiehix1_0``
-     -
-     - ``A2`` and ``B2`` of the AO22
-     - 1.2 um
    * - ``local_disable`` true
      - ``spare_ingress_01_invx1_4``
      - ``local_disable`` ``QN``
@@ -142,16 +137,13 @@ revision field of the 1,200 MHz grade, Reach.
        ``QN``
      - ``A`` of ``_071890_``, in place of the inverter ``_051598_``
      - 27.5 um from the AND4, 21.1 um
-   * - ``ID`` bit 8
-     - ``spare_revision_0`` (``TIELOx1``)
-     -
-     - ``_042049_``, taken from ``u_regs.u_revision.g_bit[0].g_high.u_tie``
-     - 0.8 um
-   * - ``ID`` bit 9
-     - ``spare_revision_1`` (``TIEHIx1``)
-     -
-     - ``_042055_``, taken from ``u_regs.u_revision.g_bit[1].g_low.u_tie``
-     - 0.2 um
+   * - ``ID`` bits 8 and 9
+     - none
+     - the loads of ``_042049_`` (bit 8) and of ``_042055_`` (bit 9) swap
+       nets
+     - bit 8 from the ``TIELOx1`` of bit 9, bit 9 from the ``TIEHIx1`` of
+       bit 8
+     - under 2 um
 
 Released cells that change their connections:
 
@@ -159,7 +151,8 @@ Released cells that change their connections:
   that no input is left open, and loses its output net, so it drives nothing.
 - ``u_core_cfg.channel_rdata[31]`` pin ``D`` takes the AO22.
 - ``_072168_`` drives ``u_ingress.e1_frame_error`` pin ``D`` directly.
-- ``u_regs.u_revision`` tie cells lose their output nets.
+- The read multiplexer cells of ``ID`` bits 8 and 9 take the other bit's tie
+  net (Revision 2, below).
 - The scan inputs of ``u_regs.channel_address[0]`` and
   ``u_ingress.packet_disable[0]`` take the new flops (Scan, below).
 - The hold buffer ``hold32299`` moves (Setup of the ingress path, below).
@@ -174,13 +167,13 @@ about 50 um in all. The released worst path into that register at SS
 (+80.9 ps) comes through the other input of ``_071890_``. The read term adds a
 NOR2 and an AO22 to a path with 259 ps of setup slack at SS.
 
-Spares taken: 3 ``SDFHx1``, 2 ``NOR2x1``, 1 ``AO22x1``, 1 ``NAND2x1``, 1
-``INVx1``, 1 ``TIEHIx1`` and 2 revision ties, 11 of 924. They are listed by
+Spares taken: 3 ``SDFHx1``, 2 ``NOR2x1``, 1 ``AO22x1``, 1 ``NAND2x1`` and 1
+``INVx1``, 8 of 924. They are listed by
 name in ``METAL_SPARES_USED`` of ``flow/levels/bfe12_1200_eco.mk``, which the
 level passes to the spare report and the floorplan check as
 ``BFE_SPARE_USED``. Cluster ``north_05`` keeps 2 AO22, 2 NAND2, 5 inverters,
-its three buffers and its ``TIELOx1``, and ``ingress_01`` keeps one flop, 3
-AO22, 1 NAND2, 2 NOR2, 4 inverters, its three buffers and both ties. Every
+its three buffers and both ties, and ``ingress_01`` keeps one flop, 3 AO22, 1
+NAND2, 2 NOR2, 4 inverters, its three buffers and both ties. Every
 other cluster is untouched.
 
 Registers
@@ -244,11 +237,20 @@ neighbouring gate of the same clock, as the hops that they replace.
 Revision 2
 ----------
 
-Revision 1 has ``TIEHIx1`` on bit 8 and ``TIELOx1`` on bits 9 to 15. Revision 2
-moves bit 8 to ``spare_revision_0`` (``TIELOx1``) and bit 9 to
-``spare_revision_1`` (``TIEHIx1``). Bits 10 to 15 stay. The released tie cells
-of bits 8 and 9 keep their places with open outputs, so a later change can move
-the bits back.
+Revision 1 has ``TIEHIx1`` on bit 8 and ``TIELOx1`` on bits 9 to 15.
+Revision 2 needs bit 8 low and bit 9 high, which the two released ties already
+give: the read multiplexer inputs of bit 8 move to the net of bit 9's
+``TIELOx1``, and that of bit 9 to the net of bit 8's ``TIEHIx1``. Bits 10 to 15
+stay, and the spare ties beside the bits stay open for a later change.
+
+The plan first took ``spare_revision_0`` and ``spare_revision_1`` and left the
+released ties with open outputs. The sign-off's frozen comparison counts a
+cell with no connection as absent, so that change counted the two released
+ties as removed cells and the two spare ties, with the cluster's ``TIEHIx1``
+for the AO22, as added ones (run ``signoff-bfe12-1200-eco-ties``), against
+the change's goals of none. A tie cell of the base layers can therefore be
+taken only where it already drives a net, and the AO22 takes its terms on both
+inputs of each AND instead of a constant.
 
 Setup of the ingress path
 -------------------------

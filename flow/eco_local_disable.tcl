@@ -115,14 +115,14 @@ join_net $read_term A $not_lane_disable_read
 join_net $read_term B $local_disable_n
 set local_disable_read [drive $read_term Y local_disable_read]
 
-set constant spare_north_05_tiehix1_0
-set high [drive $constant H spare_north_05_high]
-
+# The AO22 takes each term on both inputs of its AND, so that it needs no
+# constant: a tie cell with an open output counts as absent from the start
+# layout, and taking one would add a cell.
 set read_gate spare_north_05_ao22x1_2
 join_net $read_gate A1 $read_data_31
-join_net $read_gate A2 $high
+join_net $read_gate A2 $read_data_31
 join_net $read_gate B1 $local_disable_read
-join_net $read_gate B2 $high
+join_net $read_gate B2 $local_disable_read
 set read_data_31_new [drive $read_gate Y local_disable_read_data_31]
 join_net u_core_cfg.channel_rdata\[31\]\$_DFF_P_ D $read_data_31_new
 
@@ -144,11 +144,26 @@ set masked [drive $mask Y local_match_masked_n]
 release _051598_ Y
 join_net _071890_ A $masked
 
-# revision 2: bit 8 low, bit 9 high, from the spares beside their ties
-release u_regs.u_revision.g_bit\[0\].g_high.u_tie H
-join_net spare_revision_0 L $revision_8
-release u_regs.u_revision.g_bit\[1\].g_low.u_tie L
-join_net spare_revision_1 H $revision_9
+# Revision 2 swaps the loads of bits 8 (high in revision 1) and 9 (low), so
+# that both released ties keep driving logic and no spare tie with an open
+# output is taken.
+proc loads_of { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if { [[$iterm getMTerm] getIoType] eq "INPUT" } {
+      lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }
+  }
+  return $pins
+}
+set revision_8_loads [loads_of $revision_8]
+set revision_9_loads [loads_of $revision_9]
+foreach load $revision_8_loads {
+  join_net {*}$load $revision_9
+}
+foreach load $revision_9_loads {
+  join_net {*}$load $revision_8
+}
 
 # The hold buffer after the AND3 of e1_frame_error serves only its in_last
 # branch, so it moves onto that branch, off the in_len[0] setup path.
@@ -175,8 +190,7 @@ insert_in_chain $packet_flop u_ingress.packet_disable\[0\]\$_DFF_P_
 insert_in_chain $local_disable $packet_flop
 
 # the taken spares keep the don't-touch mark, as the tie nets that remain
-set used [list $payload $reset_gate $local_disable $read_term $constant $read_gate $inverter $packet_flop $mask \
-  spare_revision_0 spare_revision_1]
+set used [list $payload $reset_gate $local_disable $read_term $read_gate $inverter $packet_flop $mask]
 foreach name [concat $used u_regs.u_revision.g_bit\[0\].g_high.u_tie u_regs.u_revision.g_bit\[1\].g_low.u_tie] {
   [find_inst $name] setDoNotTouch 1
 }
@@ -237,9 +251,13 @@ foreach name $used {
 }
 close $listing
 
-set changed [list _071890_ _051598_ u_core_cfg.channel_rdata\[31\]\$_DFF_P_ u_regs.u_revision.g_bit\[0\].g_high.u_tie \
-  u_regs.u_revision.g_bit\[1\].g_low.u_tie _072168_ hold32299 u_ingress.e1_frame_error\$_SDFF_PP0_ \
-  u_regs.channel_address\[0\]\$_DFF_P_ u_ingress.packet_disable\[0\]\$_DFF_P_]
+set changed [list _071890_ _051598_ u_core_cfg.channel_rdata\[31\]\$_DFF_P_ _072168_ hold32299 \
+  u_ingress.e1_frame_error\$_SDFF_PP0_ u_regs.channel_address\[0\]\$_DFF_P_ u_ingress.packet_disable\[0\]\$_DFF_P_]
+foreach load [concat $revision_8_loads $revision_9_loads] {
+  if { [lindex $load 0] ni $changed } {
+    lappend changed [lindex $load 0]
+  }
+}
 set listing [open $::env(REPORTS_DIR)/eco_released.rpt w]
 foreach name $changed {
   set inst [find_inst $name]

@@ -14,6 +14,8 @@ from check_floorplan import Netlist, read_def, read_lefs
 
 CLUSTER_NAME = re.compile(r"^spare_([a-z]+)(\d*)_(\d\d)_([a-z0-9]+)_(\d+)$")
 REVISION_NAME = re.compile(r"^spare_revision_(\d+)$")
+READ_REGISTER = re.compile(r"^u_regs\.cfg_rdata\[(\d+)\]")
+SEQUENTIAL = re.compile(r"^(SDF|DFF|ICG|DHL|DLL)")
 TIE_OUTPUT = {"TIELO": "L", "TIEHI": "H"}
 BUFFERS = {r"^(BUF|CKBUF|HB)": {"A": "Y"}, r"^(INV|CKINV)": {"A": "Y"}}
 NOT_LOGIC = ("TAPCELL", "FILLER", "DECAP")
@@ -234,10 +236,29 @@ def main():
         bits[int(match.group(1))] = name
     if sorted(bits) != list(range(8)) or len(revision_ties) != 8:
         miss(f"revision tie cells for bits {sorted(bits)}, expected one for each of bits 0 to 7")
-    # A bit moved by a metal change is driven by its spare, whose name the
-    # change lists as taken, and the tie cell beside it drives nothing.
+    # Each bit of the field is found by the read data register that its tie
+    # net reaches, so a metal change may move a bit to its spare or to the
+    # other released tie. Ties and spares beside them keep their places.
+    def reached_bits(net):
+        bits, seen, front = set(), set(), [net]
+        for _ in range(8):
+            following = []
+            for name in front:
+                if name is None or name in seen:
+                    continue
+                seen.add(name)
+                for inst, pin in loads.get(name, []):
+                    match = READ_REGISTER.match(inst)
+                    if match:
+                        bits.add(int(match.group(1)) - 8)
+                    elif not SEQUENTIAL.match(netlist.master(inst)):
+                        following += [netlist.net_of.get((inst, out)) for out, direction
+                                      in masters[netlist.master(inst)]["pins"].items() if direction == "OUTPUT"]
+            front = following
+        return bits
+
     value = 0
-    moved = []
+    drivers = defaultdict(list)
     for bit, name in sorted(bits.items()):
         kind = tie_kind(components[name]["master"])
         spare = revision_spares.get(bit)
@@ -251,19 +272,24 @@ def main():
         (x, y), (spare_x, spare_y) = centre(name), centre(spare)
         if abs(x - spare_x) + abs(y - spare_y) > 5.0:
             miss(f"{spare} lies {abs(x - spare_x) + abs(y - spare_y):.1f} um from {name}")
-        driver, driver_kind, idle = name, kind, spare
-        if any(fnmatchcase(spare, pattern) for pattern in used_patterns):
-            driver, driver_kind, idle = spare, spare_kind, name
-            moved.append(bit)
-        value |= (driver_kind == "TIEHI") << bit
-        net = netlist.net_of.get((driver, TIE_OUTPUT[driver_kind]))
-        users = [load for load in loads.get(net, []) if not load[0].startswith("spare_")]
-        if not users:
-            miss(f"revision bit {bit} ({driver}) drives no logic")
-        if net is None or netlist.driver.get(net) != (driver, TIE_OUTPUT[driver_kind]):
-            miss(f"revision bit {bit} is not driven by {driver} alone")
-        if loads.get(netlist.net_of.get((idle, TIE_OUTPUT[tie_kind(components[idle]['master'])]))):
-            miss(f"{idle} drives logic beside {driver} on revision bit {bit}")
+        for tie, tie_type in ((name, kind), (spare, spare_kind)):
+            net = netlist.net_of.get((tie, TIE_OUTPUT[tie_type]))
+            if net is None or not loads.get(net):
+                continue
+            if tie == spare and not any(fnmatchcase(spare, pattern) for pattern in used_patterns):
+                miss(f"{spare} drives logic, but no change lists it as taken")
+            reached = reached_bits(net)
+            if len(reached) != 1 or not reached <= set(range(8)):
+                miss(f"revision tie {tie} reaches ID bits {sorted(b + 8 for b in reached)}, not one of bits 8 to 15")
+                continue
+            drivers[reached.pop()].append((tie, tie_type))
+    for bit in range(8):
+        if len(drivers[bit]) != 1:
+            miss(f"ID bit {bit + 8} is driven by {len(drivers[bit])} revision ties, not one")
+            continue
+        tie, tie_type = drivers[bit][0]
+        value |= (tie_type == "TIEHI") << bit
+    moved = sorted(bit for bit in range(8) if len(drivers[bit]) == 1 and drivers[bit][0][0] != bits.get(bit))
 
     # reach: every standard cell of the function within the bound of a cluster
     centres = {}
@@ -337,14 +363,16 @@ def main():
     if used_patterns:
         print()
         print(f"{'taken spare':<32} {'master':<24} {'region':<12} {'x um':>8} {'y um':>8}")
-        for name in sorted(taken + [revision_spares[bit] for bit in moved]):
+        taken += [spare for spare in revision_spares.values() if any(fnmatchcase(spare, pattern) for pattern in used_patterns)]
+        for name in sorted(taken):
             x, y = centre(name)
             match = CLUSTER_NAME.match(name)
             region = f"{match.group(1)}{match.group(2)}" if match else "revision"
             print(f"{name:<32} {components[name]['master']:<24} {region:<12} {x:>8.2f} {y:>8.2f}")
-        print(f"spare_report: {len(taken) + len(moved)} spares taken by a change, the other "
-              f"{len(spares) - len(taken) - len(moved)} tied off as placed")
-    print(f"spare_report: revision field reads 0x{value:02X}" + (f", bits {moved} moved to their spares" if moved else ""))
+        print(f"spare_report: {len(taken)} spares taken by a change, the other "
+              f"{len(spares) - len(taken)} tied off as placed")
+    print(f"spare_report: revision field reads 0x{value:02X}" + (f", ID bits {[bit + 8 for bit in moved]} on another "
+                                                                 f"tie than their own" if moved else ""))
     if args.tech_lef:
         report_tracks(args.layout, args.tech_lef, centres)
     if args.listing:

@@ -44,6 +44,21 @@ bfe12_1200,setup_slack_ns,0.004566
 bfe12_1200,synth_cells,46397
 bfe12_1200,timed_endpoints,109729
 bfe12_1200,wire_length_um,1.28574e+06
+bfe12_1200_eco,bench_chunk_rate_pct,100
+bfe12_1200_eco,bench_copy_latency_cycles,6
+bfe12_1200_eco,cell_area_um2,10857.1
+bfe12_1200_eco,core_area_um2,85653.7
+bfe12_1200_eco,die_area_um2,87238.7
+bfe12_1200_eco,excepted_endpoints,41442
+bfe12_1200_eco,exceptions,11
+bfe12_1200_eco,hold_slack_ns,0.004003
+bfe12_1200_eco,max_delays_ns,10.833
+bfe12_1200_eco,period_ns,0.833
+bfe12_1200_eco,power_mw,129.141
+bfe12_1200_eco,setup_slack_ns,0.028126
+bfe12_1200_eco,synth_cells,45749
+bfe12_1200_eco,timed_endpoints,109744
+bfe12_1200_eco,wire_length_um,1.28582e+06
 bfe_eco,bench_chunk_rate_pct,100
 bfe_eco,bench_copy_latency_cycles,6
 bfe_eco,cell_area_um2,9063.02

@@ -7,8 +7,7 @@ METAL_SCRIPT := flow/eco_local_disable.tcl
 
 # the spares that the change takes, for the spare report and the chain rules
 METAL_SPARES_USED := spare_north_05_sdfhx1_0 spare_north_05_sdfhx1_1 spare_north_05_nor2x1_0 spare_north_05_nor2x1_1 \
-  spare_north_05_tiehix1_0 spare_north_05_ao22x1_2 spare_ingress_01_invx1_4 spare_ingress_01_sdfhx1_1 \
-  spare_ingress_01_nand2x1_0 spare_revision_0 spare_revision_1
+  spare_north_05_ao22x1_2 spare_ingress_01_invx1_4 spare_ingress_01_sdfhx1_1 spare_ingress_01_nand2x1_0
 
 # the registers of the patched RTL that the taken spare flops hold
 METAL_REGISTER_MAP := spare_north_05_sdfhx1_0=u_regs.channel_wdata[31]$$_DFF_P_ \
