@@ -155,11 +155,15 @@ metal-checks: metal-final
 	$(METAL_MAKE) check-views
 	$(METAL_MAKE) compare-timing-model
 
+# the spare report of the changed layout, with the spares that it takes
+metal-check-spares: metal-final
+	$(METAL_MAKE) check-spares CHECK_SPARES_DEF=$(METAL_RESULTS)/6_final.def
+
 # the checks of the planted faults, on the files as the faults left them
-METAL_FAULT_DEF := $(abspath $(METAL_CHECKS))/faults/6_final.def
+METAL_FAULT_DEF := $(METAL_RESULTS)/6_final.def
 METAL_VIEW_FILES := $(addprefix $(METAL_VIEWS)/$(TOP),.lef _ss.lib _tt.lib _ff.lib .v _physical.v _pins.csv)
 
-.PHONY: metal-check-spares-fault metal-scan-fault metal-equiv-fault metal-views-fault metal-hold-margin
+.PHONY: metal-check-spares metal-check-spares-fault metal-scan-fault metal-equiv-fault metal-views-fault metal-hold-margin
 metal-check-spares-fault:
 	$(METAL_MAKE) check-spares CHECK_SPARES_DEF=$(METAL_FAULT_DEF) -o $(METAL_FAULT_DEF)
 
