@@ -7,7 +7,9 @@ take either block in the same place. Its function, ports, latency of 6 cycles
 and rate of one chunk a cycle are those of ``bfe12``. It was release 1.3.
 Release 1.4 adds spare cells and a metal-programmable revision field to its
 base layers (Spare cells and revision field of the 1,200 MHz grade), and its
-layout replaces that of release 1.3. Releases 1.0, 1.1 and 1.2 keep their
+layout replaces that of release 1.3. Release 1.5 (``bfe12_1200_eco``) changes
+its metal alone (Local-delivery disable), and the grade still builds the
+layout of release 1.4 from its sources. Releases 1.0, 1.1 and 1.2 keep their
 sources, scripts and settings and build as before.
 
 The figures below come from the released layout of ``bfe12`` timed at 833 ps

@@ -1822,6 +1822,112 @@ they would be 0.84% higher: about 130.2 mW in all. The macro power and so the
 drop are estimates. The DRC deck ran on 177 of the die's 885 windows, and
 132,361 markers in 13 rules that stock blocks break too were not judged.
 
+Release 1.5, local-delivery disable
+-----------------------------------
+
+Release 1.5 is ``bfe12_1200_eco``: the routed layout of release 1.4 with
+``LOCAL_DIS`` (bit 31 of 0x0440) and revision 2, made in metal and vias alone
+(Local-delivery disable). The cell keeps the name ``bfe12_1200`` and its base
+layers, outline, pins, pin order, grid, bumps, clocks, modes, resets, port
+budgets and timing limits, and it replaces the metal of release 1.4 at the
+chip.
+
+Software
+~~~~~~~~
+
+``ID`` (0x0000) reads 0xBFE0020C. A write of 0x0440 sets the lane disable
+(bits 11:0) and ``LOCAL_DIS`` (bit 31) together, so software that changes one
+field writes the other with its current value. While ``LOCAL_DIS`` is set,
+packets whose first beat is taken after the write's acknowledge go out with
+``eg_local`` low; their chunks, residual, copy vector and error flag do not
+change. A core reset clears the field, as it clears the lane disable, so the
+chip writes 0x0440 again after every core reset. Revisions 0 and 1 read bit 31
+as 0 and ignore writes to it.
+
+Masks
+~~~~~
+
+The change takes 8 spare cells and rebuilds the wires of 29 nets. The layers
+that change, and the masks that are made again, are M1 to M7 and the vias V1
+to V6. The base layers, V7, M8, V8 and M9 are those of release 1.4, as the
+sign-off's frozen check found (run ``signoff-bfe12-1200-eco``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - function
+   * - ``spare_north_05_sdfhx1_0``
+     - payload register of ``cfg_wdata[31]`` on ``reg_clk``, scan chain 7
+   * - ``spare_north_05_nor2x1_0``
+     - reset of ``LOCAL_DIS`` through ``D``
+   * - ``spare_north_05_sdfhx1_1``
+     - ``LOCAL_DIS`` on the lane disable's clock gate, scan chain 0
+   * - ``spare_north_05_nor2x1_1``, ``spare_north_05_ao22x1_2``
+     - read data bit 31 of 0x0440
+   * - ``spare_ingress_01_invx1_4``, ``spare_ingress_01_sdfhx1_1``
+     - the field sampled per packet on the packet disable's gate, scan
+       chain 0
+   * - ``spare_ingress_01_nand2x1_0``
+     - the local bit masked by the packet's field
+
+The other 916 spare cells stay as placed, with their inputs tied. Revision 2
+swaps the loads of the released ties of ``ID`` bits 8 and 9, so the spare ties
+beside the eight bits stay open. A later change that takes a tie cell with an
+open output counts at sign-off as an added cell, and one that leaves a released
+tie with no net as a removed cell, so such a change sets a bit from a tie cell
+that already drives a net, or keeps the released tie on a net.
+
+Scan chain 0 holds 2,705 registers and chain 7 332; the scan pins and the
+order of the other chains are unchanged.
+
+Views and figures of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make bfe12_1200_eco-views`` writes the views of release 1.5 into
+``build/bfe12_1200_eco/views``. The abstract and the pin table kept in
+``views/release-1.5`` are byte for byte those of ``views/release-1.4``, and the
+view check compares them with release 1.4's. The timing models are new and
+were compared with the routed block, 28 arcs a corner, all within 2 ps.
+
+The figures of the block, from the sign-off run ``signoff-bfe12-1200-eco`` on
+the layout of run ``route-bfe12-1200-eco``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5
+     - limit
+   * - setup slack at SS, TT and FF, mode ``func``
+     - +28.1, +137.5 and +189.4 ps
+     - at least 0
+   * - hold slack at SS, TT and FF, mode ``func``
+     - +23.4, +14.4 and +4.0 ps
+     - at least 0
+   * - port register skew of ``core_clk`` at SS, TT and FF
+     - 21.2, 15.0 and 13.6 ps
+     - at most 41.65 ps
+   * - static IR drop, ``VSS`` and ``VDD``
+     - 2.26% and 1.76%, with 6.55 mW a macro
+     - at most 3% on each rail
+   * - power at TT, mode ``func``, sign-off workload
+     - 129.1 mW, 119.2 mW of it in the macros
+     -
+   * - standard cells besides taps, fillers and decaps
+     - 65,283, of which 924 spares (8 taken)
+     - at most 138,000
+   * - SLVT share of instances
+     - 5.12%, 3,343 of 65,283
+     - at most 35%
+   * - die area
+     - 87,238.7 um2
+     - at most 87,239 um2
+
+The setup at SS rose from +4.6 ps because the hold buffer after the AND3 of
+``u_ingress.e1_frame_error`` was moved onto the one branch whose hold needs it
+(Local-delivery disable, Setup of the ingress path).
+
 Known limits
 ------------
 

@@ -269,6 +269,13 @@ beside each. A metal change sets any revision by moving a bit's net from its
 tie cell to the spare beside it, or for a later change back again, since both
 cells stay. The register map and the value read stay as they are.
 
+The sign-off's comparison of a metal change with its start counts a cell with
+no connection as absent, so a spare tie with an open output that a change takes
+counts as an added cell, and a released tie left with no net as a removed one.
+Release 1.5 therefore set revision 2 by swapping the loads of the released ties
+of bits 8 and 9 (Local-delivery disable, Revision 2). A later value that no
+swap of released ties gives takes the spare ties and is counted so.
+
 Names
 -----
 

@@ -23,8 +23,11 @@ outline of its own, and its plan is in the document 12-lane derivative. Release
 pins, and its plan is in the document 1,200 MHz grade of the 12-lane block.
 Release 1.4 adds spare cells and a revision field of tie cells to the base
 layers of ``bfe12_1200``, with its function unchanged, and its plan is in the
-document Spare cells and revision field of the 1,200 MHz grade. The rest of
-this document describes release 1.0, which release 1.1 keeps.
+document Spare cells and revision field of the 1,200 MHz grade. Release 1.5
+(``bfe12_1200_eco``) adds the local-delivery disable ``LOCAL_DIS`` and revision
+2, made in metal alone from those spares on the routed layout of release 1.4,
+and its plan is in the document Local-delivery disable. The rest of this
+document describes release 1.0, which release 1.1 keeps.
 
 Units
 -----

@@ -49,3 +49,8 @@ hold-margin-bfe12-1200,39d0a46,12,sign-off timing,,,,,,,,ECO against sign-off ho
 route-bfe12-1200-spares,39d0a46,12,GDS,5.9,0,7.9,5 edges over adjusted capacity by at most 1 track,0,10857.1,65283,release 1.4 layout: ECO hold margin 11 ps and setup margin 10 ps; ECO hold buffers 263 (2000 in the layout); sign-off setup +4.57 hold +4.00; repeated exactly from its sources
 signoff-bfe12-1200-spares,39d0a46,12,sign-off,4.6,0,4.0,,0,10857,65283,29 checks pass and faults 9 of 9 when run again with the drop-in fault's expected line made specific; port skew 21.2 ps SS; IR 2.26%; power 129.1 mW; figures recorded; own checks pass
 release-1.4,bbded4e,10 and 12,sign-off,4.6,0,4.0,,0,10857,65283,make signoff with the release bars from an empty build folder: SIGNOFF PASS for bfe bfe_eco bfe12 and bfe12_1200 and own checks pass on the four layouts; 164 minutes
+bench-bfe12-1200-eco,af36e39,12,bench,,,,,,,,sign-off bench coverage and mutants of the patched RTL: 16 bench items pass; lines and branches 100%; every mutant killed
+route-bfe12-1200-eco-ties,af36e39,12,GDS,28.1,0,4.0,,0,10857.1,65283,metal-only change with the spare revision ties and the cluster TIEHI: 11 spares; 29 nets routed again with no marker; in_len[0] path +29.5 ps
+signoff-bfe12-1200-eco-ties,af36e39,12,sign-off,28.1,0,4.0,,0,10857,65283,28 checks pass; goals fail on cells_added 3 and cells_removed 2 (tie cells with open outputs count as absent); fault command without its file; views and record not yet there
+route-bfe12-1200-eco,ea81150,12,GDS,28.1,0,4.0,,0,10857.1,65283,release 1.5 layout: 8 spares; revision by swapping the two released ties' loads; 28 nets routed again with no marker; layers M1 to M7 and V1 to V6 change; in_len[0] path +4.6 to +29.5 ps
+signoff-bfe12-1200-eco,ea81150,12,sign-off,28.1,0,4.0,,0,10857,65283,SIGNOFF PASS 31 checks with figures recorded; frozen base layers and V7 M8 V8 M9 unchanged; cells added removed moved resized 0; 29 nets rerouted; own checks pass
