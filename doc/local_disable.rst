@@ -223,6 +223,18 @@ while the command channel is busy and is read only after the synchronized
 request. The crossing is listed with them in the sign-off configuration. The
 constraints time it by clock, so it needs no new line.
 
+Hold margin
+-----------
+
+The change is timed after it is routed, on the extraction with via
+resistance, and makes no hold repair, so the part of release 1.4's 11 ps
+margin that covered repair before routing (up to 10.4 ps) does not arise. Each
+new or changed path must keep at least 11 ps of hold at FF in the change's
+timing report all the same. On the changed layout the router's timer reads the
+worst 300 hold endpoints at FF within 1.3 ps of sign-off, 0.00 ps at the
+median (run ``hold-margin-bfe12-1200-eco``), and the change's own paths keep
+18.2 ps or more.
+
 Scan
 ----
 

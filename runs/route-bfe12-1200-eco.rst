@@ -115,6 +115,23 @@ and of the FF report::
 
 No repair was needed, so none ran.
 
+Hold margin
+-----------
+
+Release 1.4 set the ECO's hold margin at 11 ps, because its hold repair read
+the layout before the new cells were routed and sign-off then read up to
+10.4 ps less. This change repairs nothing and is timed after routing, on the
+extraction with via resistance. ``make bfe12_1200_eco-hold-margin`` (run
+``hold-margin-bfe12-1200-eco``) compared the router's timer on the changed
+layout with a sign-off timing run of it on the 300 worst hold endpoints at FF::
+
+  hold_margin: ECO minus sign-off slack, ps: least -0.58, median 0.00, 90% 0.11, 99% 0.12, most 1.28
+  hold_margin: sign-off's worst hold slack 4.00 ps at g_pair[1].u_pair.g_lane[1].u_lane.e5_masked[214]$_DFF_P_/SI
+
+So the 11 ps margin stands for a change that repairs before routing, and the
+routed reading needs 2 ps. The change's own paths keep 18.2 ps or more at FF,
+above both.
+
 Clocks
 ------
 
@@ -179,5 +196,4 @@ Not checked
 
 Keeping M5 to M7 unchanged would need the rebuilt nets' upper wires kept and
 only their ends routed again, which the incremental routing does not do. It
-was not tried. The hold margin against sign-off was measured separately
-(run ``hold-margin-bfe12-1200-eco``).
+was not tried.

@@ -54,3 +54,4 @@ route-bfe12-1200-eco-ties,af36e39,12,GDS,28.1,0,4.0,,0,10857.1,65283,metal-only 
 signoff-bfe12-1200-eco-ties,af36e39,12,sign-off,28.1,0,4.0,,0,10857,65283,28 checks pass; goals fail on cells_added 3 and cells_removed 2 (tie cells with open outputs count as absent); fault command without its file; views and record not yet there
 route-bfe12-1200-eco,ea81150,12,GDS,28.1,0,4.0,,0,10857.1,65283,release 1.5 layout: 8 spares; revision by swapping the two released ties' loads; 28 nets routed again with no marker; layers M1 to M7 and V1 to V6 change; in_len[0] path +4.6 to +29.5 ps
 signoff-bfe12-1200-eco,ea81150,12,sign-off,28.1,0,4.0,,0,10857,65283,SIGNOFF PASS 31 checks with figures recorded; frozen base layers and V7 M8 V8 M9 unchanged; cells added removed moved resized 0; 29 nets rerouted; own checks pass
+hold-margin-bfe12-1200-eco,ea81150,12,sign-off timing,,,,,,,,router timer against sign-off hold slack on the worst 300 endpoints at FF of the changed layout: median 0.00 ps; at most 1.28 ps; no repair ran so the 11 ps margin of release 1.4 stands
