@@ -34,8 +34,9 @@ SIGNOFF_FLAGS=--release`, from an empty build folder in a fresh clone, gave
 SIGNOFF PASS for every level and the project's own checks passed. At the head,
 `make signoff` rebuilds and signs off releases 1.0 (`signoff/bfe.toml`), 1.1
 (`signoff/bfe_eco.toml`), 1.2 (`signoff/bfe12.toml`) and 1.4
-(`signoff/bfe12_1200.toml`), and releases 1.0 to 1.2 rebuild exactly as
-declared. Release 1.3 builds from its commit f0a2f54. The abstract, timing
+(`signoff/bfe12_1200.toml`), and the candidate 1.5
+(`signoff/bfe12_1200_eco.toml`), and releases 1.0 to 1.2 and 1.4 rebuild
+exactly as declared. Release 1.3 builds from its commit f0a2f54. The abstract, timing
 models and pin table of each release are kept in `views/release-1.N/`.
 
 ## Targets of release 1.4
@@ -84,23 +85,34 @@ they read:
 
 Release 1.4 is declared at commit bbded4e: the release run there gave SIGNOFF
 PASS for all four levels and the own checks passed (runs/release-1.4.rst).
-Open, with nothing in `signoff/pending`:
 
-- Setup of `bfe12_1200` at SS is +4.6 ps, on one path from `in_len[0]` to
-  `u_ingress.e1_frame_error`; the next is +29.2 ps. It carries three hold
-  buffers that the hold repair put where the short paths from `in_last` and
-  `in_first` join it, while that endpoint now keeps +27.7 ps of hold at FF
-  (runs/route-bfe12-1200-spares.rst). Taking such buffers out again was not
-  tried.
-- The ECO's hold margin of 11 ps covers the hold that sign-off reads less than
-  the repair left, once the new cells are routed: up to 10.4 ps on the worst
-  300 endpoints at FF. The ECO reads the routed layout itself within 0.4 ps of
-  sign-off at the median.
-- The spare flops hang on the free clock tree and arrive from 54 ps after to
-  4 ps before the mean of `core_clk` at SS. A change that uses one as a port
-  register balances it first (Integration notes, Release 1.4).
-- No change uses a spare yet, so the procedure for taking one has not run on a
-  layout.
+Release 1.5 (`bfe12_1200_eco`: `LOCAL_DIS`, bit 31 of 0x0440, and revision 2,
+made in metal and vias alone on the layout of release 1.4, doc/local_disable.rst)
+is a candidate at commit fe8796a. Its sign-off passed with the figures
+recorded (runs/signoff-bfe12-1200-eco.rst: setup +28.1 ps at SS, hold +4.0 ps
+at FF, no cell added, removed, moved or resized, 29 nets routed again, M1 to
+M7 and V1 to V6 changed) and its own checks passed. A clean `make signoff
+SIGNOFF_FLAGS=--release` of the five levels at that commit passed `bfe`,
+`bfe_eco`, `bfe12` and `bfe12_1200`, rebuilt the change's layout byte for
+byte, and was stopped before the change's sign-off, so release 1.5 is not
+declared (runs/release-1.5-candidate.rst). Open, with nothing in
+`signoff/pending`:
+
+- The change rebuilt every net whose pins it moved, and those nets had wires
+  up to M7, so the masks of M1 to M7 and V1 to V6 are made again. Keeping the
+  upper masks would need those nets' upper wires kept and only their ends
+  routed again, which was not tried.
+- A spare tie cell with an open output that a metal change takes counts as an
+  added cell at sign-off, so release 1.5 sets revision 2 by swapping the loads
+  of two released ties, and the spare ties beside the revision bits stay unused
+  (doc/spares.rst, Revision field).
+- The bench cannot see the cycle between `cfg_req` and `cfg_ack` in which a
+  write of 0x0440 takes effect in the core, since the interface gives no bound
+  there; a write is checked on the packets on both sides of it
+  (doc/verification.rst, Release 1.5).
+- The spare flops of the free clock tree arrive from 54 ps after to 4 ps before
+  the mean of `core_clk` at SS; the three that release 1.5 takes are joined to
+  the gated nets of their neighbours and arrive with them.
 - The egress and ingress gated branches of `bfe` are not set against the mean
   register arrival (design review L-5), and one mutant survives the sign-off
   mutant check of releases 1.0 and 1.1, caught by `make e2-hold` instead
@@ -111,14 +123,15 @@ Open, with nothing in `signoff/pending`:
 
 | command | what it does |
 |---|---|
-| `make test` | the CI run: model tests; the sign-off's lock, design, bench, mutants and coverage of releases 1.1 and 1.0 and of `bfe12`; the E2 hold check; synthesis and its equivalence check; layout through placement repair with the floorplan check; equivalence of the placed netlist; scan shift; the four-state reset check; the early sign-off and the cell check, for `bfe` and `bfe12`; for `bfe12_1200` the comparison and the proof of its RTL against that of `bfe12`, its bench, synthesis, placement with the floorplan check, the early sign-off, the cell check and the spare report |
+| `make test` | the CI run: model tests; the sign-off's lock, design, bench, mutants and coverage of releases 1.1 and 1.0 and of `bfe12`; the E2 hold check; synthesis and its equivalence check; layout through placement repair with the floorplan check; equivalence of the placed netlist; scan shift; the four-state reset check; the early sign-off and the cell check, for `bfe` and `bfe12`; for `bfe12_1200` the comparison and the proof of its RTL against that of `bfe12`, its bench, synthesis, placement with the floorplan check, the early sign-off, the cell check and the spare report; for `bfe12_1200_eco` the sign-off's lock, design, bench, mutants and coverage of the patched RTL |
 | `make` | synthesis, layout to GDS and the hand-off views of `bfe` |
-| `make signoff` | every level from a clean checkout, the whole sign-off run of each (`SIGNOFF_FLAGS=--release` for the release bars), and the own checks on the four routed layouts |
+| `make signoff` | every level from a clean checkout, the whole sign-off run of each (`SIGNOFF_FLAGS=--release` for the release bars), and the own checks on the five routed layouts |
 | `make TARGET`, `make bfe12-TARGET`, `make bfe12_1200-TARGET` | any rule for `bfe`, for `bfe12` in `build/bfe12`, or for `bfe12_1200` in `build/bfe12_1200`: `place`, `final`, `views`, `check-views`, `compare-timing-model`, `e2-hold`, `paths`, `signoff-checks` |
 | `make bfe12_1200-check-spares` | the spare report of the routed layout: counts and area by type and region, tie-offs, open outputs, revision ties, reach and the tracks left near each cluster |
 | `make bfe12_1200-hold-margin`, `make bfe12_1200-spare-clocks` | the ECO's hold slack against sign-off's on the worst endpoints at FF, and the spare flops' clock arrivals |
 | `make bfe12_1200-rtl-same`, `make bfe12_1200-rtl-equiv` | the grade's RTL against that of `bfe12`, by text and by proof |
 | `make eco-final`, `make eco-views`, `make eco-checks` | the ECO of release 1.1 on the routed release 1.0 layout, its views and its own checks |
+| `make bfe12_1200_eco-TARGET` | the metal-only change of release 1.5 in `build/bfe12_1200_eco`: `src`, `bench`, `synth`, `layout`, `timing`, `final`, `views`, `checks`, `check-spares`, `hold-margin`, `signoff` |
 | `make cases` | writes the directed vectors in `tests/cases/` from the reference model |
 
 `build/` is the work folder and is not kept in the repository.
@@ -140,6 +153,7 @@ reference model's tests.
 - [doc/bfe12.rst](doc/bfe12.rst): release 1.2, the 12-lane derivative
 - [doc/bfe12_1200.rst](doc/bfe12_1200.rst): release 1.3, the 1,200 MHz grade
 - [doc/spares.rst](doc/spares.rst): release 1.4, spare cells and the revision field
+- [doc/local_disable.rst](doc/local_disable.rst): release 1.5, the local-delivery disable in metal
 - [doc/microarchitecture.rst](doc/microarchitecture.rst): the pipeline and units as built
 - [doc/verification.rst](doc/verification.rst): the test plan and its results
 - [doc/design_review.rst](doc/design_review.rst): faults found in the plan and later, and the tests that cover them
