@@ -15,7 +15,7 @@ ECO_CHECKS := $(ECO_DIR)/checks
 ECO_VIEWS := $(ECO_DIR)/views
 ECO_COPIED := $(wildcard rtl/*.sv tb/*.sv tb/*.f tb/models/* model/*.py tests/*/* ) design.json
 
-.PHONY: eco-src eco-synth eco-synth-equiv eco-bench eco-layout eco-final eco-checks eco-views eco-paths
+.PHONY: eco-src eco-synth eco-synth-equiv eco-early eco-bench eco-layout eco-final eco-checks eco-views eco-paths
 
 eco-src: $(ECO_SRC)/design.json
 
@@ -35,6 +35,11 @@ eco-synth: $(ECO_SRC)/design.json
 
 eco-synth-equiv: eco-synth
 	$(MAKE) --no-print-directory synth-equiv SYNTH_DIR=$(ECO_DIR)/synth SYNTH_RTL="$(ECO_RTL)"
+
+# constraints of the level at every corner and mode, on the synthesized
+# netlist, since CI does not lay the ECO out
+eco-early: eco-synth
+	signoff run signoff/bfe_eco.toml -j $(SIGNOFF_CORES) --early $(ECO_NETLIST) --out build/signoff/ci-eco-early
 
 # testbench, coverage and mutants of the patched RTL, by the sign-off command
 eco-bench: $(ECO_SRC)/design.json

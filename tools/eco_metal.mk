@@ -23,7 +23,7 @@ EQUIV_REGISTER_MAP := $(METAL_REGISTER_MAP)
 endif
 
 .PHONY: metal-src metal-synth metal-synth-equiv metal-bench metal-layout metal-timing metal-final metal-views \
-  metal-checks metal-picture metal-edit metal-signoff
+  metal-checks metal-picture metal-edit metal-signoff metal-early
 
 metal-src: $(METAL_SRC)/sources.txt
 
@@ -52,6 +52,12 @@ metal-bench: $(METAL_SRC)/sources.txt
 # checks of the changed layout
 metal-synth: $(METAL_SRC)/sources.txt
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(METAL_DIR)/synth SYNTH_RTL="$(METAL_RTL)"
+
+# constraints of the level at every corner and mode, on the synthesized
+# netlist, since CI does not make the change's layout
+metal-early: metal-synth
+	signoff run signoff/bfe12_1200_eco.toml -j $(SIGNOFF_CORES) --early $(METAL_NETLIST) \
+	  --out build/signoff/bfe12_1200_eco-ci-early
 
 metal-synth-equiv: metal-synth
 	$(MAKE) --no-print-directory synth-equiv SYNTH_DIR=$(METAL_DIR)/synth SYNTH_RTL="$(METAL_RTL)"
