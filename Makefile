@@ -85,7 +85,7 @@ $(CHECKS_DIR)/spares.lst:
 TEST_STEPS := model-test bench eco-bench e2-hold synth synth-equiv place layout-equiv scan-check xcheck early ci-checks \
   bfe12-bench bfe12-e2-hold bfe12-synth bfe12-synth-equiv bfe12-place bfe12-layout-equiv bfe12-scan-check bfe12-early \
   bfe12-ci-checks bfe12_1200-rtl-same bfe12_1200-bench bfe12_1200-synth bfe12_1200-synth-equiv bfe12_1200-rtl-equiv bfe12_1200-place \
-  bfe12_1200-early bfe12_1200-ci-checks bfe12_1200_eco-bench
+  bfe12_1200-early bfe12_1200-ci-checks eco-early bfe12_1200_eco-bench bfe12_1200_eco-early
 
 test:
 	@passed=0; \

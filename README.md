@@ -123,7 +123,7 @@ declared (runs/release-1.5-candidate.rst). Open, with nothing in
 
 | command | what it does |
 |---|---|
-| `make test` | the CI run: model tests; the sign-off's lock, design, bench, mutants and coverage of releases 1.1 and 1.0 and of `bfe12`; the E2 hold check; synthesis and its equivalence check; layout through placement repair with the floorplan check; equivalence of the placed netlist; scan shift; the four-state reset check; the early sign-off and the cell check, for `bfe` and `bfe12`; for `bfe12_1200` the comparison and the proof of its RTL against that of `bfe12`, its bench, synthesis, placement with the floorplan check, the early sign-off, the cell check and the spare report; for `bfe12_1200_eco` the sign-off's lock, design, bench, mutants and coverage of the patched RTL |
+| `make test` | the CI run: model tests; the sign-off's lock, design, bench, mutants and coverage of releases 1.1 and 1.0 and of `bfe12`; the E2 hold check; synthesis and its equivalence check; layout through placement repair with the floorplan check; equivalence of the placed netlist; scan shift; the four-state reset check; the early sign-off and the cell check, for `bfe` and `bfe12`; for `bfe12_1200` the comparison and the proof of its RTL against that of `bfe12`, its bench, synthesis, placement with the floorplan check, the early sign-off, the cell check and the spare report; for `bfe12_1200_eco` the sign-off's lock, design, bench, mutants and coverage of the patched RTL; the early sign-off of `bfe_eco` and `bfe12_1200_eco` on the synthesized netlists of their patched RTL |
 | `make` | synthesis, layout to GDS and the hand-off views of `bfe` |
 | `make signoff` | every level from a clean checkout, the whole sign-off run of each (`SIGNOFF_FLAGS=--release` for the release bars), and the own checks on the five routed layouts |
 | `make TARGET`, `make bfe12-TARGET`, `make bfe12_1200-TARGET` | any rule for `bfe`, for `bfe12` in `build/bfe12`, or for `bfe12_1200` in `build/bfe12_1200`: `place`, `final`, `views`, `check-views`, `compare-timing-model`, `e2-hold`, `paths`, `signoff-checks` |
