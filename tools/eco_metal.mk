@@ -187,8 +187,10 @@ metal-views-fault:
 metal-hold-margin: metal-final
 	$(METAL_MAKE) hold-margin HOLD_SIGNOFF=build/signoff/bfe12_1200_eco-timing HOLD_REPAIRED=
 
-# the whole sign-off of release 1.5 and its own checks
+# the whole sign-off of release 1.5 and its own checks; the planted faults of
+# the sign-off run read the routed netlist of the checks as well
 metal-signoff: metal-views
+	$(METAL_MAKE) $(METAL_FINAL_NETLIST)
 	signoff run signoff/bfe12_1200_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/bfe12_1200_eco
 	$(MAKE) --no-print-directory metal-checks
 endif
