@@ -1831,7 +1831,8 @@ Release 1.5 is ``bfe12_1200_eco``: the routed layout of release 1.4 with
 layers, outline, pins, pin order, grid, bumps, clocks, modes, resets, port
 budgets and timing limits, and it replaces the metal of release 1.4 at the
 chip. Its own sign-off has passed; it is declared once a clean run of every
-level passes (runs/release-1.5-candidate.rst gives the state of that run).
+level passes (runs/release-1.5-candidate-2.rst gives the state of the last
+such run).
 
 Software
 ~~~~~~~~

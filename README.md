@@ -88,14 +88,19 @@ PASS for all four levels and the own checks passed (runs/release-1.4.rst).
 
 Release 1.5 (`bfe12_1200_eco`: `LOCAL_DIS`, bit 31 of 0x0440, and revision 2,
 made in metal and vias alone on the layout of release 1.4, doc/local_disable.rst)
-is a candidate at commit fe8796a. Its sign-off passed with the figures
+is a candidate, not yet declared. Its sign-off passed with the figures
 recorded (runs/signoff-bfe12-1200-eco.rst: setup +28.1 ps at SS, hold +4.0 ps
 at FF, no cell added, removed, moved or resized, 29 nets routed again, M1 to
-M7 and V1 to V6 changed) and its own checks passed. A clean `make signoff
-SIGNOFF_FLAGS=--release` of the five levels at that commit passed `bfe`,
-`bfe_eco`, `bfe12` and `bfe12_1200`, rebuilt the change's layout byte for
-byte, and was stopped before the change's sign-off, so release 1.5 is not
-declared (runs/release-1.5-candidate.rst). Open, with nothing in
+M7 and V1 to V6 changed) and its own checks passed. The clean `make signoff
+SIGNOFF_FLAGS=--release` of the five levels at commit 6f15181 passed `bfe`,
+`bfe_eco`, `bfe12` and `bfe12_1200` and rebuilt the change's layout byte for
+byte, but the change's sign-off failed its planted scan and equivalence faults,
+whose commands read a netlist that the own checks had not yet written in a
+clean build. The sign-off rule writes it first since commit 9338bf3, and the
+change's sign-off then gave SIGNOFF PASS (32 checks), with every own check
+passing, in the same build
+(runs/release-1.5-candidate-2.rst). Release 1.5 is declared once a clean run
+of the five levels passes at a commit with that fix. Open, with nothing in
 `signoff/pending`:
 
 - The change rebuilt every net whose pins it moved, and those nets had wires
