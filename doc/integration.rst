@@ -1830,9 +1830,8 @@ Release 1.5 is ``bfe12_1200_eco``: the routed layout of release 1.4 with
 (Local-delivery disable). The cell keeps the name ``bfe12_1200`` and its base
 layers, outline, pins, pin order, grid, bumps, clocks, modes, resets, port
 budgets and timing limits, and it replaces the metal of release 1.4 at the
-chip. Its own sign-off has passed; it is declared once a clean run of every
-level passes (runs/release-1.5-candidate-2.rst gives the state of the last
-such run).
+chip. It is declared at commit 4be63a7, where a clean run of every level
+passed (runs/release-1.5.rst).
 
 Software
 ~~~~~~~~

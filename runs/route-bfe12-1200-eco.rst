@@ -102,9 +102,9 @@ register's clock path. In the SS reports of the ``eg_ready`` path, the late
 clock arrival at the reference's clock pin is 481.1 ps for ``e1_word[49]``,
 through the ingress data gate (release 1.4, in run
 ``release-1.5-candidate-2``), and 482.2 ps for ``skid_data[211]``, through the
-egress skid gate (run ``signoff-bfe12-1200-eco``). Why two registers whose
-mean arrivals differ by 0.006 ps differ by 1.1 ps in their late arrival was
-not traced. The lines of the SS report::
+egress skid gate (run ``signoff-bfe12-1200-eco``). The two registers' early
+and late arrivals spread by 61.80 and 63.90 ps about nearly the same midway,
+which gives the 1.1 ps (run ``release-1.5``, Port reference). The lines of the SS report::
 
   worst max      28.1 ps  eg_ready -> u_egress.u_e6_data_gate.u_cell/ENA
   max  _072168_/Y                                            29.5 ps  in_len[0] -> u_ingress.e1_frame_error$_SDFF_PP0_/D

@@ -58,3 +58,4 @@ hold-margin-bfe12-1200-eco,ea81150,12,sign-off timing,,,,,,,,router timer agains
 release-1.5-candidate,fe8796a,10 and 12,sign-off,,,,,0,,,make signoff with the release bars from an empty build folder: SIGNOFF PASS for bfe bfe_eco bfe12 and bfe12_1200 (lock N/A in the clone; signoff lock in the checkout LOCK PASS) and their own checks pass in 179 minutes; change layout rebuilt byte for byte; stopped before its sign-off
 release-1.5-candidate-2,6f15181,10 and 12,sign-off,28.1,0,4.0,,0,10857,65283,make signoff with the release bars from an empty build folder with the lock compared: SIGNOFF PASS for bfe bfe_eco bfe12 and bfe12_1200 and their own checks in 222 minutes; bfe12_1200_eco FAIL on two planted faults whose commands read a routed netlist not yet written in a clean build; figures are those of bfe12_1200_eco
 signoff-bfe12-1200-eco-fix,9338bf3,12,sign-off,28.1,0,4.0,,0,10857,65283,sign-off of bfe12_1200_eco again in the build of release-1.5-candidate-2 after the rule writes the netlist first: SIGNOFF PASS 32 checks and own checks pass in 48 minutes; not a clean five-level run
+release-1.5,4be63a7,10 and 12,sign-off,28.1,0,4.0,,0,10857,65283,make signoff with the release bars from an empty build folder with the lock compared: SIGNOFF PASS for bfe bfe_eco bfe12 bfe12_1200 and bfe12_1200_eco and their own checks pass in 231 minutes; all five final DEFs equal to release-1.5-candidate-2; figures are those of bfe12_1200_eco; port reference spread traced at SS

@@ -7,17 +7,20 @@ neighbor lane in that lane's own SRAM macro, and streams the masked chunks, the
 residual and, on the last beat, the copy vector to the replication engine at
 one beat a cycle. It is one flat hardened block in the ASAP7 kit, on the
 yield-approved cell list, with one `fakeram7_256x256` macro a lane. The current
-release, 1.4, is `bfe12_1200`: 12 lanes at 1,200 MHz, with spare cells and a
-metal-programmable revision field in its base layers.
+release, 1.5, is `bfe12_1200_eco`: the 12-lane block at 1,200 MHz of release
+1.4 with a local-delivery disable and revision 2, made in metal alone from its
+spare cells.
 
-![routed layout of bfe12_1200, release 1.4](runs/bfe12_1200_r14_route.png)
+![routed layout of bfe12_1200_eco, release 1.5](runs/bfe12_1200_r15_route.png)
 
-Routed layout of release 1.4 (run `route-bfe12-1200-spares`, the picture that
-`make bfe12_1200-final` draws, reduced to 32 colours by ImageMagick's
+Routed layout of release 1.5 (run `release-1.5`, the picture that
+`make bfe12_1200_eco-final` draws, reduced to 32 colours by ImageMagick's
 `convert`): ingress pins at the north centre, six facing macro pairs around
 the lane channels, egress pins under their lanes on the south edge, and the
-register port, clocks, resets and scan pins on the east edge. The spare
-clusters are marked in [runs/bfe12_1200_spares.png](runs/bfe12_1200_spares.png).
+register port, clocks, resets and scan pins on the east edge. The cells and
+wires of the change are marked in
+[runs/bfe12_1200_eco_change.png](runs/bfe12_1200_eco_change.png), and the spare
+clusters in [runs/bfe12_1200_spares.png](runs/bfe12_1200_spares.png).
 
 ## Releases
 
@@ -28,26 +31,27 @@ clusters are marked in [runs/bfe12_1200_spares.png](runs/bfe12_1200_spares.png).
 | 1.2 | `bfe12` | the 12-lane derivative on its own outline (doc/bfe12.rst) | 779867b | runs/release-1.2.rst |
 | 1.3 | `bfe12_1200` | `bfe12` closed at 833 ps on the outline and pins of 1.2 (doc/bfe12_1200.rst) | f0a2f54 | runs/release-1.3.rst |
 | 1.4 | `bfe12_1200` | spare cells and a revision field of tie cells in the base of 1.3, a drop-in for it (doc/spares.rst) | bbded4e | runs/release-1.4.rst |
+| 1.5 | `bfe12_1200_eco` | `LOCAL_DIS` (bit 31 of 0x0440) and revision 2 in metal and vias alone on the layout of 1.4 (doc/local_disable.rst) | 4be63a7 | runs/release-1.5.rst |
 
 Each release was declared on a commit at which `make signoff
 SIGNOFF_FLAGS=--release`, from an empty build folder in a fresh clone, gave
 SIGNOFF PASS for every level and the project's own checks passed. At the head,
 `make signoff` rebuilds and signs off releases 1.0 (`signoff/bfe.toml`), 1.1
-(`signoff/bfe_eco.toml`), 1.2 (`signoff/bfe12.toml`) and 1.4
-(`signoff/bfe12_1200.toml`), and the candidate 1.5
-(`signoff/bfe12_1200_eco.toml`), and releases 1.0 to 1.2 and 1.4 rebuild
-exactly as declared. Release 1.3 builds from its commit f0a2f54. The abstract, timing
-models and pin table of each release are kept in `views/release-1.N/`.
+(`signoff/bfe_eco.toml`), 1.2 (`signoff/bfe12.toml`), 1.4
+(`signoff/bfe12_1200.toml`) and 1.5 (`signoff/bfe12_1200_eco.toml`), and
+releases 1.0 to 1.2, 1.4 and 1.5 rebuild exactly as declared. Release 1.3
+builds from its commit f0a2f54. The abstract, timing models and pin table of
+each release are kept in `views/release-1.N/`.
 
-## Targets of release 1.4
+## Targets of release 1.5
 
-Figures from the sign-off run of `bfe12_1200` (run `signoff-bfe12-1200-spares`)
-on the layout of run `route-bfe12-1200-spares`, repeated by the release run.
+Figures from the sign-off run of `bfe12_1200_eco` (run `signoff-bfe12-1200-eco`)
+on the layout of run `route-bfe12-1200-eco`, repeated by the release run.
 Spare cells are counted apart from the function's cells.
 
 | target | specification | measured | check |
 |---|---|---|---|
-| `core_clk` setup at SS (0.63 V, 100 C), 5% OCV, 27 ps uncertainty | slack >= 0 at 833 ps | +4.6 ps (TT +127.0, FF +189.9) | sign-off slack |
+| `core_clk` setup at SS (0.63 V, 100 C), 5% OCV, 27 ps uncertainty | slack >= 0 at 833 ps | +28.1 ps (TT +137.5, FF +189.4) | sign-off slack |
 | hold at SS and FF, 8 ps uncertainty | slack >= 0 | +23.4 ps at SS, +4.0 ps at FF | sign-off slack |
 | ingress, egress and register port budgets | 400 ps, 360 ps, 5 ns each way | met in both modes | sign-off sdc and slack |
 | port register skew, `core_clk` (5% of 833 ps, at every corner) | at most 41.65 ps | 21.2 ps at SS, 15.0 at TT, 13.6 at FF | sign-off clocks |
@@ -56,13 +60,14 @@ Spare cells are counted apart from the function's cells.
 | cells outside the approved list | 0 | 0 | own check on the routed layout |
 | SLVT share of instances | at most 35% | 5.12% (3,343 of 65,283, spares included) | own check on the routed layout |
 | starting utilization, outline of `bfe12` | 48% | 48.0% (spares add 0.11 points) | own floorplan check |
-| outline, pins and pin positions | those of release 1.3 | equal | own view check against views/release-1.3 |
+| base layers, outline, pins and pin order | those of release 1.4 | unchanged; M1 to M7 and V1 to V6 change | sign-off frozen, own view check against views/release-1.4 |
+| cells added, removed, moved and resized | 0 | 0 (8 of 924 spares taken, 29 nets routed again) | sign-off frozen and goals |
 | static IR drop, 6.55 mW a macro | 3% on each rail | 2.26% (`VDD` 1.76%) | sign-off ir (an estimate) |
 | die area | at most 87,239 um2 | 87,238.7 um2 | sign-off goals |
-| cells | at most 138,000 | 64,359 routed and 924 spares; 46,397 synthesized | sign-off size and placement |
-| power at TT, workload | none | 129.1 mW (119.2 in the macros, 0.14 in the spares) | sign-off power (an estimate) |
-| spare cells within reach | every cell within 45 um of a cluster, ingress and residual E5 registers within 27 um | 39.0 um, 16.5 um and 17.8 um | own spare report |
-| scan, all chains shift | 8 chains, east edge | 8 chains pass, spares outside them | own scan shift simulation |
+| cells | at most 138,000 | 64,359 routed and 924 spares | sign-off size and placement |
+| power at TT, workload | none | 129.1 mW (119.2 in the macros) | sign-off power (an estimate) |
+| spares taken, the rest tied off | by name and region | 8 taken (3 SDFHx1, 2 NOR2x1, AO22x1, NAND2x1, INVx1), 916 tied off | own spare report |
+| scan, all chains shift | 8 chains, east edge | 8 chains pass, the 3 taken flops in chains 0 and 7 | own scan shift simulation |
 
 The macro has a typical-corner Liberty view only, so the timing through it, its
 power and the IR drop are estimates. The workload's testbench drives `core_clk`
@@ -80,28 +85,13 @@ they read:
 | `bfe_eco` (1.1) | +31.8 ps at 909 ps | +6.2 ps | 42.8 ps (45.45) | 2.00% | 54,868 |
 | `bfe12` (1.2) | +37.2 ps at 909 ps | +2.4 ps | 42.2 ps (45.45) | 2.06% | 66,044 |
 | `bfe12_1200` (1.3, at f0a2f54) | +34.4 ps at 833 ps | +6.1 ps | 22.1 ps (41.65) | 2.25% | 66,002 |
+| `bfe12_1200` (1.4) | +4.6 ps at 833 ps | +4.0 ps | 21.2 ps (41.65) | 2.26% | 65,283 |
 
 ## Status
 
-Release 1.4 is declared at commit bbded4e: the release run there gave SIGNOFF
-PASS for all four levels and the own checks passed (runs/release-1.4.rst).
-
-Release 1.5 (`bfe12_1200_eco`: `LOCAL_DIS`, bit 31 of 0x0440, and revision 2,
-made in metal and vias alone on the layout of release 1.4, doc/local_disable.rst)
-is a candidate, not yet declared. Its sign-off passed with the figures
-recorded (runs/signoff-bfe12-1200-eco.rst: setup +28.1 ps at SS, hold +4.0 ps
-at FF, no cell added, removed, moved or resized, 29 nets routed again, M1 to
-M7 and V1 to V6 changed) and its own checks passed. The clean `make signoff
-SIGNOFF_FLAGS=--release` of the five levels at commit 6f15181 passed `bfe`,
-`bfe_eco`, `bfe12` and `bfe12_1200` and rebuilt the change's layout byte for
-byte, but the change's sign-off failed its planted scan and equivalence faults,
-whose commands read a netlist that the own checks had not yet written in a
-clean build. The sign-off rule writes it first since commit 9338bf3, and the
-change's sign-off then gave SIGNOFF PASS (32 checks), with every own check
-passing, in the same build
-(runs/release-1.5-candidate-2.rst). Release 1.5 is declared once a clean run
-of the five levels passes at a commit with that fix. Open, with nothing in
-`signoff/pending`:
+Release 1.5 is declared at commit 4be63a7: the release run there gave SIGNOFF
+PASS for all five levels and the own checks passed (runs/release-1.5.rst).
+Open, with nothing in `signoff/pending`:
 
 - The change rebuilt every net whose pins it moved, and those nets had wires
   up to M7, so the masks of M1 to M7 and V1 to V6 are made again. Keeping the
@@ -136,7 +126,7 @@ of the five levels passes at a commit with that fix. Open, with nothing in
 | `make bfe12_1200-hold-margin`, `make bfe12_1200-spare-clocks` | the ECO's hold slack against sign-off's on the worst endpoints at FF, and the spare flops' clock arrivals |
 | `make bfe12_1200-rtl-same`, `make bfe12_1200-rtl-equiv` | the grade's RTL against that of `bfe12`, by text and by proof |
 | `make eco-final`, `make eco-views`, `make eco-checks` | the ECO of release 1.1 on the routed release 1.0 layout, its views and its own checks |
-| `make bfe12_1200_eco-TARGET` | the metal-only change of release 1.5 in `build/bfe12_1200_eco`: `src`, `bench`, `synth`, `layout`, `timing`, `final`, `views`, `checks`, `check-spares`, `hold-margin`, `signoff` |
+| `make bfe12_1200_eco-TARGET` | release 1.5, the metal-only change, in `build/bfe12_1200_eco`: `src`, `bench`, `synth`, `layout`, `timing`, `final`, `views`, `checks`, `check-spares`, `hold-margin`, `signoff` |
 | `make cases` | writes the directed vectors in `tests/cases/` from the reference model |
 
 `build/` is the work folder and is not kept in the repository.
