@@ -65,7 +65,8 @@
       "+test=resets +seed=1",
       "+test=random +seed=1",
       "+test=local_disable",
-      "+test=lane_disable"
+      "+test=lane_disable",
+      "+test=counter_clear"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1949,6 +1949,13 @@ Software
 reset rules, the latency of 6 cycles and the rate of one chunk a cycle do not
 change.
 
+The error counters count an event in the cycle after its beat is taken, so a
+clear made while backpressure holds that beat in E1 clears the event too.
+Releases 1.0 to 1.5 count it when the beat leaves E1, so there a clear made
+during a stall can leave one event from before ``cfg_req`` in each counter
+(Interface, Register map). Software that opens a measuring interval with a
+clear under backpressure on those releases should allow for that one count.
+
 Spares and revision
 ~~~~~~~~~~~~~~~~~~~
 

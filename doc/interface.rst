@@ -514,14 +514,25 @@ What a revision reads and does at 0x0440:
      - 1.5
      - lane disable
      - ``LOCAL_DIS``
+   * - 3
+     - 1.6
+     - lane disable
+     - ``LOCAL_DIS``
 
 The counters are 16 bits wide and stop at 0xFFFF. A write of any value clears a
-counter. An event is counted when its beat leaves E1, which can be later than
-the beat's ingress cycle under backpressure. ``DROP_CNT`` counts the dropped
-beat, ``FRAME_ERR_CNT`` the closing beat and ``LEN_ERR_CNT`` the opening beat.
+counter. An event is counted in the core cycle that follows the one in which its
+beat is taken at the ingress port, whatever the backpressure. ``DROP_CNT``
+counts the dropped beat, ``FRAME_ERR_CNT`` the closing beat and ``LEN_ERR_CNT``
+the opening beat.
 Whether an event taken at the ingress port between ``cfg_req`` and ``cfg_ack`` of
 the clearing write is counted is free. A packet can count as both a length error
 and a framing error.
+
+Revisions 0 to 2 count an event when its beat leaves E1, which under
+backpressure can be long after the beat was taken. In those revisions a clear
+made while a stall holds the event's beat in E1 leaves that event counted, so
+each counter can read 1 after a clear that met no event between ``cfg_req`` and
+``cfg_ack``.
 
 Table commands
 ~~~~~~~~~~~~~~

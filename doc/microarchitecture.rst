@@ -128,9 +128,12 @@ the beat. E5 accumulates it over the packet, and E6 gives ``eg_local`` on a last
 beat without error. Each lane accumulates its hit at E5 the same way, and E6
 gives the copy bit.
 
-The counters count the event bits of E1 in the cycle in which E1 advances.
-``DROP_CNT`` and ``FRAME_ERR_CNT`` count on the dropped or closing beat,
-``LEN_ERR_CNT`` on the opening beat. A clear in the same cycle wins.
+The counters count the event bits of E1 in the first cycle of each beat in
+E1, marked by a register that holds ``advance`` of the cycle before, so a stall
+that holds the beat in E1 counts it once, before any clear that the stall
+meets. ``DROP_CNT`` and ``FRAME_ERR_CNT`` count on the dropped or closing beat,
+``LEN_ERR_CNT`` on the opening beat. A clear in the same cycle wins. Revisions
+0 to 2 count in the cycle in which E1 advances.
 
 Stall and re-read
 -----------------
