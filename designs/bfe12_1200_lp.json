@@ -65,8 +65,7 @@
       "+test=resets +seed=1",
       "+test=random +seed=1",
       "+test=local_disable",
-      "+test=lane_disable",
-      "+test=counter_clear"
+      "+test=lane_disable"
     ]
   },
   "spec": "doc/interface.rst",

@@ -733,29 +733,31 @@ Release 1.6
 The level ``bfe12_1200_lp`` runs the copy of release 1.5 with
 ``flow/levels/bfe12_1200_lp.patch`` applied (``make bfe12_1200_lp-src``). In
 the reference model and its tests the patch changes only the revision, so
-``ID`` reads 0xBFE0030C. In the testbench it changes the revision, adds the run
-``counter_clear`` and mends the testbench's own counter window, and the runs of
-release 1.5 are otherwise unchanged. The sign-off runs its bench, coverage and
-mutants on the new RTL, in CI too.
+``ID`` reads 0xBFE0030C. In the testbench it changes the revision, ends the
+run ``stall`` with the counter rounds below and mends the testbench's own
+counter window, and the runs of release 1.5 are otherwise unchanged. The
+sign-off runs its bench, coverage and mutants on the new RTL, in CI too.
 
-``counter_clear`` clears each error counter while a stall holds that counter's
-event beat in E1. Traffic of table 3 runs at one beat a cycle, the event beat
-(a stray beat, a code 5 opening beat with ``in_last``, a single beat of code 3)
-is taken in the cycle in which ``eg_ready`` falls, the clear's ``cfg_req``
-rises about 24 cycles later and ``cfg_ack`` about 77 cycles after the event,
-and ``eg_ready`` stays low for 300 cycles. After the drain the counter must read
-0. The run also fails unless the ports show the case as meant: the event beat
-taken with ``eg_ready`` low after at least 8 beats in a row, ``cfg_req`` after
-it, ``cfg_ack`` before ``eg_ready`` rises again, and ``in_ready`` low with no
-beat taken until after ``cfg_ack``. On the RTL of release 1.5 (the copy with
-the revision change alone) it failed for all three counters, each reading 1,
-and it passes on the level's RTL. Each counter is cleared once with a random
-value and read back before its round. That read follows the clear within 12
-core cycles, where the testbench took the read's lower bound from counts made
-before the clear and failed a correct design, so a completed clear now resets
-the counter's history.
+The counter rounds clear each error counter while a stall holds that counter's
+event beat in E1. They close the run ``stall``, since the sign-off takes at
+most 12 bench runs, and run alone as ``+test=counter_clear``. Traffic of table
+3 runs at one beat a cycle, the event beat (a stray beat, a code 5 opening beat
+with ``in_last``, a single beat of code 3) is taken in the cycle in which
+``eg_ready`` falls, the clear's ``cfg_req`` rises about 24 cycles later and
+``cfg_ack`` about 77 cycles after the event, and ``eg_ready`` stays low for 300
+cycles. After the drain the counter must read 0. The run also fails unless the
+ports show the case as meant: the event beat taken with ``eg_ready`` low after
+at least 8 beats in a row, ``cfg_req`` after it, ``cfg_ack`` before
+``eg_ready`` rises again, and ``in_ready`` low with no beat taken until after
+``cfg_ack``. On the RTL of release 1.5 (the copy with the revision change
+alone) ``stall`` and ``counter_clear`` failed for all three counters, each
+reading 1, and both pass on the level's RTL. Each counter is cleared once with
+a random value and read back before its round. That read follows the clear
+within 12 core cycles, where the testbench took the read's lower bound from
+counts made before the clear and failed a correct design, so a completed clear
+now resets the counter's history.
 
-Not covered by ``counter_clear``: one timing of the clear, one table and one
+Not covered by the counter rounds: one timing of the clear, one table and one
 form of each event (no missing ``in_last``, no early ``in_first``, no unused
 length code); that the beat sat in E1 is read from the ports, not from E1. The
 testbench's counter window for every other run still opens 12 core cycles
