@@ -231,30 +231,46 @@ foreach {name pattern parts} $::env(BFE_SPARE_CRITICAL) {
   }
 
   # With BFE_SPARE_CRITICAL_GROUPING set, each cell joins its nearest centre
-  # and the centres move to their members' means, a few rounds, so that cells
-  # placed off the class's row, in a channel, get a cluster near them.
+  # and each centre moves to the point that is nearest to its farthest member,
+  # a few rounds, so that cells placed off the class's row, in a channel, get
+  # a cluster near them. Distances are Manhattan, as the spare report's reach
+  # is, and the point is the middle of the members' extent along both
+  # diagonals (x + y and x - y), which a mean leaves up to a few um too far.
   if { [info exists ::env(BFE_SPARE_CRITICAL_GROUPING)] && $::env(BFE_SPARE_CRITICAL_GROUPING) } {
     for { set round 0 } { $round < 20 } { incr round } {
-      set sums [lrepeat $parts {0 0 0}]
+      set extents [lrepeat $parts {}]
       foreach point $points {
         lassign $point px py
         set nearest 0
         set distance 1e30
         for { set part 0 } { $part < $parts } { incr part } {
           lassign [lindex $centres $part] cx cy
-          set here [expr { hypot($px - $cx, $py - $cy) }]
+          set here [expr { abs($px - $cx) + abs($py - $cy) }]
           if { $here < $distance } {
             set distance $here
             set nearest $part
           }
         }
-        lassign [lindex $sums $nearest] sx sy count
-        lset sums $nearest [list [expr { $sx + $px }] [expr { $sy + $py }] [expr { $count + 1 }]]
+        set sum [expr { $px + $py }]
+        set difference [expr { $px - $py }]
+        set extent [lindex $extents $nearest]
+        if { $extent eq {} } {
+          set extent [list $sum $sum $difference $difference]
+        } else {
+          lassign $extent sum_low sum_high difference_low difference_high
+          set extent [list [expr { min($sum_low, $sum) }] [expr { max($sum_high, $sum) }] \
+            [expr { min($difference_low, $difference) }] [expr { max($difference_high, $difference) }]]
+        }
+        lset extents $nearest $extent
       }
       for { set part 0 } { $part < $parts } { incr part } {
-        lassign [lindex $sums $part] sx sy count
-        if { $count > 0 } {
-          lset centres $part [list [expr { $sx / $count }] [expr { $sy / $count }]]
+        set extent [lindex $extents $part]
+        if { $extent ne {} } {
+          lassign $extent sum_low sum_high difference_low difference_high
+          set middle_sum [expr { ($sum_low + $sum_high) / 2 }]
+          set middle_difference [expr { ($difference_low + $difference_high) / 2 }]
+          lset centres $part [list [expr { ($middle_sum + $middle_difference) / 2 }] \
+            [expr { ($middle_sum - $middle_difference) / 2 }]]
         }
       }
     }
