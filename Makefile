@@ -1,5 +1,8 @@
 SHELL := /bin/bash
-PYTHON ?= python3
+# The distribution's interpreter carries pytest from its python3-pytest
+# package, which .ci/run installs. The sign-off's fault runs call make without
+# naming an interpreter, and rebuild the source copies with it.
+PYTHON ?= /usr/bin/python3
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 PYTHON_EXE ?= /opt/eda/bin/python3

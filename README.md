@@ -191,8 +191,9 @@ The sign-off command `signoff` judges the block, and the project needs it
 installed. Synthesis, layout, simulation and the equivalence check use the
 installed tools listed in [tools/README.rst](tools/README.rst), with
 OpenROAD-flow-scripts for the layout stages, OpenROAD for the pictures and the
-ECO's extraction, Verilator, Yosys and KLayout. Python 3 with pytest runs the
-reference model's tests.
+ECO's extraction, Verilator, Yosys and KLayout. The distribution's Python 3
+(`/usr/bin/python3`) with its pytest package (`python3-pytest`) runs the
+reference model's tests and the project's scripts.
 
 ## Documents
 
