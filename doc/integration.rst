@@ -1964,8 +1964,9 @@ them, with the revision ties set to 3 and two changes of place. Each cluster
 of a band or channel moves up to 8 um, within its reach, to where placed cells
 have the fewest pins, since those pins' own wiring takes the M2 tracks that a
 change needs beside the cluster. The ingress class, whose cells reach into the
-channels below the north band, has four clusters placed by grouping its cells
-instead of two along the strip. A later change whose new wires stay on M1 to
+channels below the north band, has four clusters instead of two along the
+strip, and the ingress and residual clusters are placed by grouping their
+cells, 943 spare cells in 49 clusters in all. A later change whose new wires stay on M1 to
 M4 changes 7 masks (M1 to M4 and V1 to V3) instead of the 13 of release 1.5,
 and the base leaves the room for that near each cluster; the change's router
 must be held to those layers for the changed nets, and nets whose pins do not
@@ -1974,10 +1975,10 @@ move must keep their wires.
 Power
 ~~~~~
 
-On the sign-off's workload at TT the block draws 89.3 mW, against 129.1 mW in
+On the sign-off's workload at TT the block draws 89.6 mW, against 129.1 mW in
 release 1.5, 82.6 mW of it in the macros (78.6 mW of them the specification's
 fixed draw, an estimate on the typical-only macro view), and the workload
-takes 5,675 nJ against 8,206 nJ. The macros are clocked in 6.3% of the
+takes 5,693 nJ against 8,206 nJ. The macros are clocked in 6.3% of the
 workload's cycles, for a nonzero beat, a table write or a readback, so their
 clock energy falls from 38.4 mW to 2.4 mW. The workload is 91.6% idle cycles
 and 25.1% of its beats are zero chunks; the chip's own traffic sets the
@@ -1990,9 +1991,9 @@ less) and 82.1 mW with the block idle after its tables are loaded (release
 Figures of release 1.6
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The figures of the block, from the sign-off run ``signoff-bfe12-1200-lp`` on
-the layout of run ``route-bfe12-1200-lp``. The release run of release 1.6 has
-not been made, so these are the candidate's.
+The figures of the block, from the third run of ``signoff-bfe12-1200-lp`` on
+run 13 of ``route-bfe12-1200-lp``, the layout with the counter mend. The
+release run of release 1.6 has not been made, so these are the candidate's.
 
 .. list-table::
    :header-rows: 1
@@ -2001,34 +2002,33 @@ not been made, so these are the candidate's.
      - release 1.6 candidate
      - limit
    * - setup slack at SS, TT and FF, mode ``func``
-     - +38.2, +141.5 and +190.3 ps
+     - +41.2, +147.9 and +199.5 ps
      - at least 0
    * - hold slack at SS, TT and FF, mode ``func``
-     - +26.8, +17.5 and +2.0 ps
+     - +28.9, +18.0 and +7.0 ps
      - at least 0
    * - port register skew of ``core_clk`` at SS, TT and FF
-     - 15.9, 14.3 and 13.3 ps
+     - 32.6, 22.2 and 18.3 ps
      - at most 41.65 ps
    * - static IR drop, ``VSS`` and ``VDD``
-     - 1.55% and 1.22%, with 6.55 mW a macro
+     - 1.55% and 1.26%, with 6.55 mW a macro
      - at most 3% on each rail
    * - power at TT, mode ``func``, sign-off workload
-     - 89.3 mW, 82.6 mW of it in the macros
+     - 89.6 mW, 82.6 mW of it in the macros
      - at most 105 mW (the level's goal)
    * - standard cells besides taps, fillers and decaps
-     - 66,718, of which 962 spares
+     - 66,948, of which 943 spares
      - at most 138,000
    * - SLVT share of instances
-     - 5.33%, 3,554 of 66,718
+     - 4.50%, 3,012 of 66,948
      - at most 35%
    * - die area
      - 87,238.7 um2
      - at most 87,239 um2
 
-Hold at FF is +2.0 ps, on the E5 masked chunk of lane 7 into its egress skid
-register, whose gated branch arrives 59 ps after the E5 bank's. The router's
-timer read +5.9 ps on the same layout, where the ECO had repaired to 11 ps
-before the new cells were routed.
+Hold at FF is +7.0 ps, between two stages of the residual unit's lane-disable
+bits. The worst port register at SS is ``u_egress.advance``, 32.6 ps after the
+registers' mean, against the bound of 41.65 ps.
 
 Known limits
 ------------

@@ -397,19 +397,25 @@ The base layers of release 1.6 (``bfe12_1200_lp``) carry the clusters of this
 document with two changes, set in the level's settings. Each cluster of a
 band or channel moves, within the reach that its tile leaves and by at most
 8 um (``BFE_SPARE_SEEK``), to the point with the fewest signal pins of placed
-cells in the 12 by 6 um around it. The ingress class has four clusters, placed
-by grouping its cells (``BFE_SPARE_CRITICAL_GROUPING``), because its cells now
-reach into the channels below the north band and with two clusters along the
-strip one register lay 34 um from both. That makes 962 spare cells in 50
-clusters and 8 revision ties, which read 0x03.
+cells in the 12 by 6 um around it. The ingress class has four clusters, because
+its cells now reach into the channels below the north band and with two
+clusters along the strip one register lay 34 um from both. The clusters of the
+ingress and residual classes are placed by grouping their cells
+(``BFE_SPARE_CRITICAL_GROUPING``): each cell joins its nearest centre by
+Manhattan distance, as the reach is measured, and each centre moves to the
+middle of its members' extent along both diagonals, the point nearest to the
+farthest member. With centres at the members' means, one residual register lay
+30.2 um from its nearest cluster. The south band's cell count gives it 19
+clusters, so the base carries 943 spare cells in 49 clusters and 8 revision
+ties, which read 0x03.
 
-On the routed layout of run ``route-bfe12-1200-lp`` the seek cut the pins
-around the 42 band and channel clusters from 13,010 to 8,205, but M2 still has
-5% or less free within 5 um of 16 of the 50 clusters: two of the ingress
-clusters, the three residual clusters and eleven of the twenty south-band
-clusters, where the egress registers' own wiring takes it. Around
-every cluster at least 54% of M3, 27% of M4, 47% of M5, 25% of M6 and 69% of
-M7 are free. A later change whose new wires stay on M1 to M4 changes 7 masks
-(M1 to M4 and V1 to V3) instead of the 13 of release 1.5, if its router is held
-to those layers for the changed nets and the other nets keep their wires; near
-the 16 clusters it must climb to M3 at once.
+On run 13 of ``route-bfe12-1200-lp`` the seek moved 33 of the 41 band and
+channel clusters and cut the pins around them from 11,735 to 7,655, but M2
+still has 5% or less free within 5 um of 15 of the 49 clusters: two of the
+ingress clusters, the register port's, the three residual clusters and nine
+of the nineteen south-band clusters, where the egress registers' own wiring
+takes it. Around every cluster at least 53% of M3, 28% of M4, 41% of M5, 31%
+of M6 and 66% of M7 are free. A later change whose new wires stay on M1 to M4
+changes 7 masks (M1 to M4 and V1 to V3) instead of the 13 of release 1.5, if
+its router is held to those layers for the changed nets and the other nets
+keep their wires; near the 15 clusters it must climb to M3 at once.

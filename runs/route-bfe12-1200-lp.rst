@@ -3,14 +3,14 @@ Layout of release 1.6 with gated macro clocks
 
 Synthesis, placement, routing and the routed ECO of ``bfe12_1200_lp`` with the
 grade's flow, the macro clock gates of the plan (Macro clock gating) and the
-spare clusters sought by 8 um. Nine layouts were routed. Runs 1 to 5 ran on
-the work tree before commit 7bd7cda with the changes named below, run 6 is
+spare clusters sought by 8 um. Thirteen layouts were routed. Runs 1 to 5 ran
+on the work tree before commit 7bd7cda with the changes named below, run 6 is
 that commit's build, runs 7 and 8 ran on the work tree before commit aaa9bbc
 in a folder of their own, and run 9 is the build of commit 058fa08, which a
 second build from its sources repeated exactly (same final DEF and views).
-Figures are the router's timer on its own extraction
-(``6_final_summary.txt``); the sign-off of runs 6 and 9 is in
-``signoff-bfe12-1200-lp``.
+Runs 10 to 13 carry the counter mend (section Counter mend). Figures are the
+router's timer on its own extraction (``6_final_summary.txt``); the sign-off of
+runs 6, 9, 10 and 13 is in ``signoff-bfe12-1200-lp``.
 
 Macro clock gates
 -----------------
@@ -142,3 +142,107 @@ the pins there from 13,010 to 8,205 (in the south band from 8,167 to 5,158,
 
 Not run: a partial hold repair of the ingress inputs; a rule that keeps the
 macro hang off nets high in the tree.
+
+Counter mend
+------------
+
+The counter mend adds one register to ``bfe_core_cfg`` and a testbench run,
+and synthesis gave 46,084 cells. Placement, the tree and the macro hang came
+out differently from run 9, so four more layouts were routed. Run 10 is the
+build of commit 53fc1d0 (the RTL of commit 60c5ddb), runs 11 to 13 ran in a
+folder of their own on that commit with the changes below, and run 13 is the
+layout of commit 5038a96.
+
+Run 10 failed the spare report on its placed layout, which CI runs::
+
+  spare_report: MISS u_resid.e5_resid[68]$_DFF_P_ of class residual lies 30.2 um from its nearest cluster, bound 27.0 um
+
+The three residual clusters stood at the means of their groups, which the
+grouping formed by Euclidean distance, while the report takes the Manhattan
+distance to the nearest cluster. The register sat at the upper right of the
+residual area, 18.7 um across and 11.6 um up from the nearest centre. Run 12
+gave the class a fourth cluster under the same grouping and missed by the
+same register at 30.3 um. Run 13 assigns cells by Manhattan distance and moves
+each centre to the middle of its members' extent along both diagonals, which
+is the point nearest to the farthest member. Worked on run 12's placed cells,
+that rule gives 21.3 um with three clusters and 16.3 um with four, against
+30.8 and 31.0 um for the means. Run 13 keeps three residual and four ingress
+clusters; its farthest residual register is 21.1 um and its farthest ingress
+register 15.2 um from a cluster. The south band holds 37,470 cells and gets
+19 clusters, one fewer than in run 9, so the base carries 943 spare cells in
+49 clusters.
+
+Run 10 also hung the gate of ``g_pair[2]`` lane 1 on ``clknet_1_0_0``, the
+second level of the tree, through a buffer beside that net's driver about
+290 um away. The placement estimate gave a lead of 54.8 ps at FF, and the
+routed layout gave 97.7 ps at FF and 184.4 ps at SS, where the macro's typical
+view keeps the read's clock to output at 196 ps. The router read -5.3 ps of
+hold at SS on that macro's read data into E4 after the ECO had rerouted 26,495
+nets (+5.9 ps before), and the sign-off's timing read +4.0 ps::
+
+  Startpoint: g_pair[2].u_pair.g_lane[1].u_lane.u_sram.u_macro
+  Endpoint: g_pair[2].u_pair.g_lane[1].u_lane.e4_word[206]$_DFF_P_
+                                        0.0040   slack (MET)
+
+Run 11 added the lead at SS to the hang's measure, counting any part over
+100 ps as error. The same net went to ``g_pair[2]`` lane 0 instead (107.5 ps
+estimated at SS, 182.4 ps routed), and the router read -3.6 ps at SS and
+-0.6 ps at FF. The placement estimate misses a far net's routed lead by 45 to
+75 ps at SS, so a bound on it does not keep the hang off such nets, and run 11
+was not kept. Run 13, with the flow of run 10 and the new grouping, hung no
+gate higher than ``clknet_2_0__f`` (the tree's third level, counting the root's
+net as the first) and has leads of 22.5 to 74.0 ps at FF and 57.0 to 139.2 ps
+at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 10
+     - run 11
+     - run 12
+     - run 13
+   * - change
+     - none
+     - lead at SS in the hang
+     - four residual clusters
+     - Manhattan grouping
+   * - setup at SS and FF
+     - +21.0 and +211.3 ps
+     - +12.3 and +193.0 ps
+     - +7.9 and +175.6 ps
+     - +42.6 and +203.1 ps
+   * - hold at SS and FF
+     - -5.3 and +7.2 ps
+     - -3.6 and -0.6 ps
+     - +26.7 and -2.8 ps
+     - +24.4 and +6.5 ps
+   * - macro clock lead at FF
+     - 9.3 to 97.7 ps
+     - 8.8 to 98.0 ps
+     - -3.4 to 78.5 ps
+     - 22.5 to 74.0 ps
+   * - farthest residual register
+     - 30.2 um
+     - 30.2 um
+     - 30.3 um
+     - 21.1 um
+   * - cells (router's count)
+     - 66,286, 10,861 um2
+     - 67,993, 10,965 um2
+     - 65,441, 10,846 um2
+     - 66,948, 10,928 um2
+   * - global route edges over capacity after repair
+     - 124, by up to 2 tracks
+     -
+     -
+     - 17, by 1 track
+   * - router violations
+     - 0
+     - 0
+     - 0
+     - 0
+
+Run 13 is kept. Its worst setup path at SS is an ingress input again. Not
+run: a hang that measures the lead on the global routes, or that keeps gated
+macros off the tree's first two levels outright.

@@ -72,3 +72,7 @@ signoff-bfe12-1200-lp-1,7bd7cda,12,sign-off,,,,,0,11113,69373,SIGNOFF FAIL: cloc
 signoff-bfe12-1200-lp,058fa08,12,sign-off,38.2,0,2.0,,0,10936,66718,SIGNOFF PASS 30 checks with --record on run 9; power 89.3 mW on the workload (release 1.5 129.1); hold at FF +2.0 ps on E5 to the egress skid; own checks pass
 power-bfe12-1200-lp,fa76367,12,power script,,,,,,,,TT on the final netlists: whole run 127.93 to 89.26 mW (sign-off 129.14 and 89.30); rate window 172.95 to 158.19 mW (8.5% less); idle 122.86 to 82.05 mW; seen to fail on four bad inputs
 release-1.6-first,8f3f0e0,10 and 12,sign-off,,,,,0,,,make signoff with the release bars from an empty build folder: the lp line failed on the shared source copy (fixed in fa76367); SIGNOFF PASS for bfe bfe12 and bfe12_1200 with DEFs equal to release 1.5; stopped in the sign-off of bfe_eco
+route-bfe12-1200-lp-10,53fc1d0,12,final,21.0,0,-5.3,124,0,10861,66286,router timer; counter mend; spare report missed a residual register at 30.2 um (bound 27); gate of pair 2 lane 1 hung on the tree's second level: lead 184 ps at SS; sign-off timing read hold +4.0 ps at SS
+route-bfe12-1200-lp-11,worktree before 5038a96,12,final,12.3,0,-3.6,,0,10965,67993,router timer; lead at SS added to the macro hang's measure: the far net went to pair 2 lane 0 instead (182 ps at SS); not kept
+route-bfe12-1200-lp-12,worktree before 5038a96,12,final,7.9,0,-2.8,,0,10846,65441,router timer; four residual spare clusters by mean: the same register at 30.3 um; not kept
+route-bfe12-1200-lp-13,5038a96,12,final,42.6,0,6.5,17,0,10928,66948,router timer; spare groups by Manhattan middle: residual 21.1 um and ingress 15.2 um; macro leads 22 to 74 ps at FF

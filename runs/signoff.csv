@@ -61,19 +61,19 @@ bfe12_1200_eco,timed_endpoints,109744
 bfe12_1200_eco,wire_length_um,1.28582e+06
 bfe12_1200_lp,bench_chunk_rate_pct,100
 bfe12_1200_lp,bench_copy_latency_cycles,6
-bfe12_1200_lp,cell_area_um2,10936.1
+bfe12_1200_lp,cell_area_um2,10927.7
 bfe12_1200_lp,core_area_um2,85653.7
 bfe12_1200_lp,die_area_um2,87238.7
-bfe12_1200_lp,excepted_endpoints,41494
+bfe12_1200_lp,excepted_endpoints,41496
 bfe12_1200_lp,exceptions,11
-bfe12_1200_lp,hold_slack_ns,0.001979
+bfe12_1200_lp,hold_slack_ns,0.006986
 bfe12_1200_lp,max_delays_ns,10.833
 bfe12_1200_lp,period_ns,0.833
-bfe12_1200_lp,power_mw,89.3041
-bfe12_1200_lp,setup_slack_ns,0.038246
-bfe12_1200_lp,synth_cells,46857
-bfe12_1200_lp,timed_endpoints,109850
-bfe12_1200_lp,wire_length_um,1.29968e+06
+bfe12_1200_lp,power_mw,89.5848
+bfe12_1200_lp,setup_slack_ns,0.041228
+bfe12_1200_lp,synth_cells,46072
+bfe12_1200_lp,timed_endpoints,109855
+bfe12_1200_lp,wire_length_um,1.31404e+06
 bfe_eco,bench_chunk_rate_pct,100
 bfe_eco,bench_copy_latency_cycles,6
 bfe_eco,cell_area_um2,9063.02
