@@ -1983,10 +1983,10 @@ workload's cycles, for a nonzero beat, a table write or a readback, so their
 clock energy falls from 38.4 mW to 2.4 mW. The workload is 91.6% idle cycles
 and 25.1% of its beats are zero chunks; the chip's own traffic sets the
 saving, which is nothing at one beat a cycle with no zero chunk.
-The project's power script (run ``power-bfe12-1200-lp``) gives 158.2 mW in the
-testbench's rate window at one beat a cycle (release 1.5: 173.0 mW, 8.5%
-less) and 82.1 mW with the block idle after its tables are loaded (release
-1.5: 122.9 mW).
+The project's power script (run ``power-bfe12-1200-lp``, on run 13) gives
+157.6 mW in the testbench's rate window at one beat a cycle (release 1.5:
+173.0 mW, 8.9% less) and 82.4 mW with the block idle after its tables are
+loaded (release 1.5: 122.9 mW).
 
 Figures of release 1.6
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -93,32 +93,34 @@ they read:
 with each lane's macro clock gated when the lane does not use it (a beat whose
 chunk is all zeros, an idle cycle, a stall), on the outline and pins of
 release 1.5, with spare cells again and revision 3 (doc/macro_clock_gating.rst).
-Figures from the sign-off run of `bfe12_1200_lp` (run `signoff-bfe12-1200-lp`)
-on the layout of run `route-bfe12-1200-lp` (run 9); the power lines below the
-sign-off's are the power script's (run `power-bfe12-1200-lp`), whose
-whole-run figure is within 0.05% of the sign-off's. Its release run
-has not been made, so it is not declared.
+Its error counters count an event in the cycle after its beat is taken, so a
+clear made while a stall holds that beat in E1 clears it too; releases 1.0 to
+1.5 leave that one event counted (doc/interface.rst, Register map). Figures
+from the sign-off run of `bfe12_1200_lp` (run `signoff-bfe12-1200-lp`, third
+run) on the layout of run `route-bfe12-1200-lp` (run 13); the power lines below
+the sign-off's are the power script's (run `power-bfe12-1200-lp`). Its release
+run has not been made, so it is not declared.
 
 | target | specification | measured | check |
 |---|---|---|---|
-| `core_clk` setup at SS (0.63 V, 100 C), 5% OCV, 27 ps uncertainty | slack >= 0 at 833 ps | +38.2 ps (TT +141.5, FF +190.3) | sign-off slack |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +26.8 ps at SS, +2.0 ps at FF (TT +17.5) | sign-off slack |
+| `core_clk` setup at SS (0.63 V, 100 C), 5% OCV, 27 ps uncertainty | slack >= 0 at 833 ps | +41.2 ps (TT +147.9, FF +199.5) | sign-off slack |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +28.9 ps at SS, +7.0 ps at FF (TT +18.0) | sign-off slack |
 | ingress, egress and register port budgets | 400 ps, 360 ps, 5 ns each way | met in both modes | sign-off sdc and slack |
-| port register skew, `core_clk` (5% of 833 ps, at every corner) | at most 41.65 ps | 15.9 ps at SS, 14.3 at TT, 13.3 at FF | sign-off clocks |
+| port register skew, `core_clk` (5% of 833 ps, at every corner) | at most 41.65 ps | 32.6 ps at SS, 22.2 at TT, 18.3 at FF | sign-off clocks |
 | last chunk to copy vector without backpressure | at most 6 cycles | 6 | sign-off bench and goals |
 | sustained rate | one chunk a cycle (100%) | 100% | sign-off bench and goals |
 | cells outside the approved list | 0 | 0 | own check on the routed layout |
-| SLVT share of instances | at most 35% | 5.33% (3,554 of 66,718, spares included) | own check on the routed layout |
+| SLVT share of instances | at most 35% | 4.50% (3,012 of 66,948, spares included) | own check on the routed layout |
 | starting utilization, outline and pins of release 1.5 | 48%, unchanged | 48.0%; abstract and pin table equal to release 1.5 | own floorplan and view checks |
-| static IR drop, 6.55 mW a macro | 3% on each rail | 1.55% (`VDD` 1.22%) | sign-off ir (an estimate) |
+| static IR drop, 6.55 mW a macro | 3% on each rail | 1.55% (`VDD` 1.26%) | sign-off ir (an estimate) |
 | die area | at most 87,239 um2 | 87,238.7 um2 | sign-off goals |
-| cells | at most 138,000 | 65,756 routed and 962 spares | sign-off size and placement |
-| power at TT, workload | at most 105 mW (level's goal) | 89.3 mW (release 1.5: 129.1); macros 82.6, clock tree 2.3, leakage 1.6 | sign-off power (an estimate) |
-| energy of the workload | none | 5,675 nJ in 63,546 ns (release 1.5: 8,206 nJ) | sign-off power |
-| power at TT, rate window (6,215 cycles at one beat a cycle) | at least 5% below release 1.5 | 158.2 mW against 173.0 mW, 8.5% less | own power script |
-| power at TT, idle with tables loaded | none | 82.1 mW against 122.9 mW | own power script |
+| cells | at most 138,000 | 66,005 routed and 943 spares | sign-off size and placement |
+| power at TT, workload | at most 105 mW (level's goal) | 89.6 mW (release 1.5: 129.1); macros 82.6, clock tree 2.6, leakage 1.6 | sign-off power (an estimate) |
+| energy of the workload | none | 5,693 nJ in 63,546 ns (release 1.5: 8,206 nJ) | sign-off power |
+| power at TT, rate window (6,215 cycles at one beat a cycle) | at least 5% below release 1.5 | 157.6 mW against 173.0 mW, 8.9% less | own power script |
+| power at TT, idle with tables loaded | none | 82.4 mW against 122.9 mW | own power script |
 | macro clock gating | clocked only for a nonzero beat, a write or a readback | 4,828 of 76,674 cycles a lane in the workload | own gating check |
-| spares and revision | by name and region, revision 3 | 962 in 50 clusters, revision field reads 0x03 | own spare report |
+| spares and revision | by name and region, revision 3 | 943 in 49 clusters, revision field reads 0x03 | own spare report |
 | scan, all chains shift | 8 chains, east edge | 8 chains pass | own scan shift simulation |
 
 The workload run is 76,674 core cycles (63,546 ns in the sign-off's
@@ -132,19 +134,32 @@ The routed layout is [runs/bfe12_1200_lp_route.png](runs/bfe12_1200_lp_route.png
 
 Release 1.5 is declared at commit 4be63a7: the release run there gave SIGNOFF
 PASS for all five levels and the own checks passed (runs/release-1.5.rst).
-Release 1.6 (`bfe12_1200_lp`) gave SIGNOFF PASS and passing own checks in a
-development build (run `signoff-bfe12-1200-lp`); the clean release run of the
-six levels has not been made, so it is not declared. Open, with nothing in
-`signoff/pending`:
+Release 1.6 (`bfe12_1200_lp`), with the counter mend, passed every check of
+its sign-off in a development build (run `signoff-bfe12-1200-lp`, third run,
+with the planted faults in a run of their own) and its own checks; the clean
+release run of the six levels has not been made, so it is not declared. The
+delivered block is release 1.5, whose error counters keep an event that a
+stall holds in E1 across a clear made during the stall (doc/integration.rst,
+Release 1.6). No metal change of release 1.5 was made for it, so nothing is
+built under the level `bfe12_1200_eco2`, whose limits stand in `signoff/`.
+Open, with nothing in `signoff/pending`:
 
-- Release 1.6: hold at FF is +2.0 ps, below the 4 ps of release 1.5, on an E5
-  to egress skid path whose gated branch arrives 59 ps late; setup at SS is
-  +38.2 ps, but the ingress inputs' hold buffers move it from layout to layout
-  by 20 to 60 ps (runs/route-bfe12-1200-lp.rst).
-- Release 1.6: within 5 um of 16 of the 50 spare clusters (two ingress, the
-  residual and 11 of the south band) M2 has 5% or less free, though the
-  clusters moved to where placed cells have fewest pins; M3 has at least 54%
-  and M4 27% free at every cluster.
+- Release 1.6: the hang of the gated macro clocks on the tree judges each
+  candidate net on the placement estimate, which misses a far net's routed
+  lead by 45 to 75 ps at SS. Run 13 hung no gate high in the tree and has
+  leads of 22 to 74 ps at FF, but a bound at SS did not keep run 11 off such a
+  net (runs/route-bfe12-1200-lp.rst, Counter mend).
+- Release 1.6: port register skew at SS is 32.6 ps at `u_egress.advance`,
+  against 41.65 ps, and the ingress inputs' hold buffers move setup from
+  layout to layout by 20 to 60 ps.
+- Release 1.6: within 5 um of 15 of the 49 spare clusters (two ingress, the
+  register port, the three residual and 9 of the south band) M2 has 5% or
+  less free, though the clusters moved to where placed cells have fewest pins;
+  M3 has at least 53% and M4 28% free at every cluster.
+- Release 1.6: the bench's counter window still opens 12 core cycles before
+  `cfg_req`, looser than the interface's rule, and the counter rounds at the
+  end of the run `stall` cover one timing and one form of each event
+  (doc/verification.rst, Release 1.6).
 
 - The change rebuilt every net whose pins it moved, and those nets had wires
   up to M7, so the masks of M1 to M7 and V1 to V6 are made again. Keeping the
