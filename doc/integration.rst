@@ -1932,9 +1932,10 @@ The setup at SS rose from +4.6 ps because the hold buffer after the AND3 of
 Release 1.6, gated macro clocks
 -------------------------------
 
-Release 1.6 is ``bfe12_1200_lp``: the grade's next base layers, a full layout
-of the function of release 1.5 with each lane's macro clock gated when the
-lane does not use it (Macro clock gating). The cell keeps the name
+Release 1.6 is ``bfe12_1200_lp``, declared at commit ab7b03f: the grade's
+next base layers, a full layout of the function of release 1.5 with each
+lane's macro clock gated when the lane does not use it (Macro clock gating)
+and the error counters' clear mended. The cell keeps the name
 ``bfe12_1200`` and the outline, pins, pin order, grid, bumps, clocks, modes,
 resets, port budgets and timing limits of release 1.5, so nothing changes at
 the pins: the abstract and the pin table are byte for byte those of
@@ -1992,14 +1993,14 @@ Figures of release 1.6
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The figures of the block, from the third run of ``signoff-bfe12-1200-lp`` on
-run 13 of ``route-bfe12-1200-lp``, the layout with the counter mend. The
-release run of release 1.6 has not been made, so these are the candidate's.
+run 13 of ``route-bfe12-1200-lp``, the layout with the counter mend, which the
+release run repeated (run ``release-1.6``).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - release 1.6 candidate
+     - release 1.6
      - limit
    * - setup slack at SS, TT and FF, mode ``func``
      - +41.2, +147.9 and +199.5 ps

@@ -77,3 +77,4 @@ route-bfe12-1200-lp-11,worktree before 5038a96,12,final,12.3,0,-3.6,,0,10965,679
 route-bfe12-1200-lp-12,worktree before 5038a96,12,final,7.9,0,-2.8,,0,10846,65441,router timer; four residual spare clusters by mean: the same register at 30.3 um; not kept
 route-bfe12-1200-lp-13,5038a96,12,final,42.6,0,6.5,17,0,10928,66948,router timer; spare groups by Manhattan middle: residual 21.1 um and ingress 15.2 um; macro leads 22 to 74 ps at FF
 power-bfe12-1200-lp-2,ab7b03f,12,power script,,,,,,,,TT on run 13 (counter mend): whole run 89.54 mW (sign-off 89.58); rate window 157.62 mW against 172.95 (8.9% less); idle 82.35 mW against 122.86
+release-1.6,ab7b03f,10 and 12,sign-off,,,,,0,,,make signoff with the release bars from an empty build folder: SIGNOFF PASS for all six levels and every own check in 170 min; power comparison 8.9% less in the rate window; DEFs of bfe, bfe12, bfe12_1200 and bfe12_1200_eco equal release 1.5 and that of lp equals run 13; 203 min in all

@@ -7,20 +7,19 @@ neighbor lane in that lane's own SRAM macro, and streams the masked chunks, the
 residual and, on the last beat, the copy vector to the replication engine at
 one beat a cycle. It is one flat hardened block in the ASAP7 kit, on the
 yield-approved cell list, with one `fakeram7_256x256` macro a lane. The current
-release, 1.5, is `bfe12_1200_eco`: the 12-lane block at 1,200 MHz of release
-1.4 with a local-delivery disable and revision 2, made in metal alone from its
-spare cells.
+release, 1.6, is `bfe12_1200_lp`: the 12-lane block at 1,200 MHz with the
+function of release 1.5, each lane's macro clock gated when the lane does not
+use it, the error counters' clear mended, spare cells and revision 3, on the
+outline and pins of release 1.5.
 
-![routed layout of bfe12_1200_eco, release 1.5](runs/bfe12_1200_r15_route.png)
+![routed layout of bfe12_1200_lp, release 1.6](runs/bfe12_1200_lp_route.png)
 
-Routed layout of release 1.5 (run `release-1.5`, the picture that
-`make bfe12_1200_eco-final` draws, reduced to 32 colours by ImageMagick's
+Routed layout of release 1.6 (run 13 of `route-bfe12-1200-lp`, the picture
+that `make bfe12_1200_lp-final` draws, reduced to 32 colours by ImageMagick's
 `convert`): ingress pins at the north centre, six facing macro pairs around
 the lane channels, egress pins under their lanes on the south edge, and the
-register port, clocks, resets and scan pins on the east edge. The cells and
-wires of the change are marked in
-[runs/bfe12_1200_eco_change.png](runs/bfe12_1200_eco_change.png), and the spare
-clusters in [runs/bfe12_1200_spares.png](runs/bfe12_1200_spares.png).
+register port, clocks, resets and scan pins on the east edge. Release 1.5's
+layout is [runs/bfe12_1200_r15_route.png](runs/bfe12_1200_r15_route.png).
 
 ## Releases
 
@@ -32,62 +31,20 @@ clusters in [runs/bfe12_1200_spares.png](runs/bfe12_1200_spares.png).
 | 1.3 | `bfe12_1200` | `bfe12` closed at 833 ps on the outline and pins of 1.2 (doc/bfe12_1200.rst) | f0a2f54 | runs/release-1.3.rst |
 | 1.4 | `bfe12_1200` | spare cells and a revision field of tie cells in the base of 1.3, a drop-in for it (doc/spares.rst) | bbded4e | runs/release-1.4.rst |
 | 1.5 | `bfe12_1200_eco` | `LOCAL_DIS` (bit 31 of 0x0440) and revision 2 in metal and vias alone on the layout of 1.4 (doc/local_disable.rst) | 4be63a7 | runs/release-1.5.rst |
+| 1.6 | `bfe12_1200_lp` | new base layers: gated macro clocks, `LOCAL_DIS` in the RTL, the counters' clear against a stalled event mended, spare cells and revision 3, on the outline and pins of 1.5 (doc/macro_clock_gating.rst) | ab7b03f | runs/release-1.6.rst |
 
 Each release was declared on a commit at which `make signoff
 SIGNOFF_FLAGS=--release`, from an empty build folder in a fresh clone, gave
 SIGNOFF PASS for every level and the project's own checks passed. At the head,
 `make signoff` rebuilds and signs off releases 1.0 (`signoff/bfe.toml`), 1.1
 (`signoff/bfe_eco.toml`), 1.2 (`signoff/bfe12.toml`), 1.4
-(`signoff/bfe12_1200.toml`) and 1.5 (`signoff/bfe12_1200_eco.toml`), and
-releases 1.0 to 1.2, 1.4 and 1.5 rebuild exactly as declared. Release 1.3
+(`signoff/bfe12_1200.toml`), 1.5 (`signoff/bfe12_1200_eco.toml`) and 1.6
+(`signoff/bfe12_1200_lp.toml`), and releases 1.0 to 1.2 and 1.4 to 1.6 rebuild
+exactly as declared. Release 1.3
 builds from its commit f0a2f54. The abstract, timing models and pin table of
 each release are kept in `views/release-1.N/`.
 
-## Targets of release 1.5
-
-Figures from the sign-off run of `bfe12_1200_eco` (run `signoff-bfe12-1200-eco`)
-on the layout of run `route-bfe12-1200-eco`, repeated by the release run.
-Spare cells are counted apart from the function's cells.
-
-| target | specification | measured | check |
-|---|---|---|---|
-| `core_clk` setup at SS (0.63 V, 100 C), 5% OCV, 27 ps uncertainty | slack >= 0 at 833 ps | +28.1 ps (TT +137.5, FF +189.4) | sign-off slack |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +23.4 ps at SS, +4.0 ps at FF | sign-off slack |
-| ingress, egress and register port budgets | 400 ps, 360 ps, 5 ns each way | met in both modes | sign-off sdc and slack |
-| port register skew, `core_clk` (5% of 833 ps, at every corner) | at most 41.65 ps | 21.2 ps at SS, 15.0 at TT, 13.6 at FF | sign-off clocks |
-| last chunk to copy vector without backpressure | at most 6 cycles | 6 | sign-off bench and goals |
-| sustained rate | one chunk a cycle (100%) | 100% | sign-off bench and goals |
-| cells outside the approved list | 0 | 0 | own check on the routed layout |
-| SLVT share of instances | at most 35% | 5.12% (3,343 of 65,283, spares included) | own check on the routed layout |
-| starting utilization, outline of `bfe12` | 48% | 48.0% (spares add 0.11 points) | own floorplan check |
-| base layers, outline, pins and pin order | those of release 1.4 | unchanged; M1 to M7 and V1 to V6 change | sign-off frozen, own view check against views/release-1.4 |
-| cells added, removed, moved and resized | 0 | 0 (8 of 924 spares taken, 29 nets routed again) | sign-off frozen and goals |
-| static IR drop, 6.55 mW a macro | 3% on each rail | 2.26% (`VDD` 1.76%) | sign-off ir (an estimate) |
-| die area | at most 87,239 um2 | 87,238.7 um2 | sign-off goals |
-| cells | at most 138,000 | 64,359 routed and 924 spares | sign-off size and placement |
-| power at TT, workload | none | 129.1 mW (119.2 in the macros) | sign-off power (an estimate) |
-| spares taken, the rest tied off | by name and region | 8 taken (3 SDFHx1, 2 NOR2x1, AO22x1, NAND2x1, INVx1), 916 tied off | own spare report |
-| scan, all chains shift | 8 chains, east edge | 8 chains pass, the 3 taken flops in chains 0 and 7 | own scan shift simulation |
-
-The macro has a typical-corner Liberty view only, so the timing through it, its
-power and the IR drop are estimates. The workload's testbench drives `core_clk`
-at 840 ps, within the sign-off's 1% of 833 ps, and the power figure takes that
-run's activity. Switching, internal and macro power follow the toggles a
-second, so at 833 ps they would be 0.84% higher: about 130.2 mW in all, 1.1 mW
-more, 1.0 mW of it in the macros.
-
-The figures of the other releases are in their release records. At the head
-they read:
-
-| level | setup at SS | hold, worst corner | port register skew at SS (bound) | IR drop | cells routed |
-|---|---|---|---|---|---|
-| `bfe` (1.0) | +22.9 ps at 909 ps | +6.0 ps | 38.8 ps (45.45) | 2.00% | 54,671 |
-| `bfe_eco` (1.1) | +31.8 ps at 909 ps | +6.2 ps | 42.8 ps (45.45) | 2.00% | 54,868 |
-| `bfe12` (1.2) | +37.2 ps at 909 ps | +2.4 ps | 42.2 ps (45.45) | 2.06% | 66,044 |
-| `bfe12_1200` (1.3, at f0a2f54) | +34.4 ps at 833 ps | +6.1 ps | 22.1 ps (41.65) | 2.25% | 66,002 |
-| `bfe12_1200` (1.4) | +4.6 ps at 833 ps | +4.0 ps | 21.2 ps (41.65) | 2.26% | 65,283 |
-
-## Release 1.6 candidate
+## Targets of release 1.6
 
 `bfe12_1200_lp` is the grade's next base layers: the function of release 1.5
 with each lane's macro clock gated when the lane does not use it (a beat whose
@@ -97,9 +54,11 @@ Its error counters count an event in the cycle after its beat is taken, so a
 clear made while a stall holds that beat in E1 clears it too; releases 1.0 to
 1.5 leave that one event counted (doc/interface.rst, Register map). Figures
 from the sign-off run of `bfe12_1200_lp` (run `signoff-bfe12-1200-lp`, third
-run) on the layout of run `route-bfe12-1200-lp` (run 13); the power lines below
-the sign-off's are the power script's (run `power-bfe12-1200-lp`). Its release
-run has not been made, so it is not declared.
+run) on the layout of run `route-bfe12-1200-lp` (run 13), repeated by the
+release run (runs/release-1.6.rst); the power lines below the sign-off's are
+the power script's (run `power-bfe12-1200-lp`). The macro has a typical-corner
+Liberty view only, so the timing through it, its power and the IR drop are
+estimates.
 
 | target | specification | measured | check |
 |---|---|---|---|
@@ -130,19 +89,27 @@ zeros (gating check, workload run). The saving rests on both shares: with
 traffic at one beat a cycle and no zero chunk, the gates would save nothing.
 The routed layout is [runs/bfe12_1200_lp_route.png](runs/bfe12_1200_lp_route.png).
 
+The figures of the other releases are in their release records. At the head
+they read:
+
+| level | setup at SS | hold, worst corner | port register skew at SS (bound) | IR drop | cells routed |
+|---|---|---|---|---|---|
+| `bfe` (1.0) | +22.9 ps at 909 ps | +6.0 ps | 38.8 ps (45.45) | 2.00% | 54,671 |
+| `bfe_eco` (1.1) | +31.8 ps at 909 ps | +6.2 ps | 42.8 ps (45.45) | 2.00% | 54,868 |
+| `bfe12` (1.2) | +37.2 ps at 909 ps | +2.4 ps | 42.2 ps (45.45) | 2.06% | 66,044 |
+| `bfe12_1200` (1.3, at f0a2f54) | +34.4 ps at 833 ps | +6.1 ps | 22.1 ps (41.65) | 2.25% | 66,002 |
+| `bfe12_1200` (1.4) | +4.6 ps at 833 ps | +4.0 ps | 21.2 ps (41.65) | 2.26% | 65,283 |
+| `bfe12_1200_eco` (1.5) | +28.1 ps at 833 ps | +4.0 ps | 21.2 ps (41.65) | 2.26% | 65,283 |
+
 ## Status
 
-Release 1.5 is declared at commit 4be63a7: the release run there gave SIGNOFF
-PASS for all five levels and the own checks passed (runs/release-1.5.rst).
-Release 1.6 (`bfe12_1200_lp`), with the counter mend, passed every check of
-its sign-off in a development build (run `signoff-bfe12-1200-lp`, third run,
-with the planted faults in a run of their own) and its own checks; the clean
-release run of the six levels has not been made, so it is not declared. The
-delivered block is release 1.5, whose error counters keep an event that a
-stall holds in E1 across a clear made during the stall (doc/integration.rst,
-Release 1.6). No metal change of release 1.5 was made for it, so nothing is
-built under the level `bfe12_1200_eco2`, whose limits stand in `signoff/`.
-Open, with nothing in `signoff/pending`:
+Release 1.5 is declared at commit 4be63a7 (runs/release-1.5.rst).
+Release 1.6 is declared at commit ab7b03f: the release run there gave SIGNOFF
+PASS for all six levels, the own checks passed and release 1.6's rate window
+drew 8.9% less than release 1.5's, in 203 minutes (runs/release-1.6.rst).
+Release 1.6 is the delivered block. No metal change of release 1.5 was made
+for the counter mend, so nothing is built under the level `bfe12_1200_eco2`,
+whose limits stand in `signoff/`. Open, with nothing in `signoff/pending`:
 
 - Release 1.6: the hang of the gated macro clocks on the tree judges each
   candidate net on the placement estimate, which misses a far net's routed
