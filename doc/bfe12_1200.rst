@@ -4,7 +4,9 @@
 ``bfe12_1200`` is ``bfe12`` closed with ``core_clk`` at 1,200 MHz (833 ps), on
 the outline, pin order and pin positions of ``bfe12``, so that the chip can
 take either block in the same place. Its function, ports, latency of 6 cycles
-and rate of one chunk a cycle are those of ``bfe12``. It was release 1.3.
+and rate of one chunk a cycle are those of ``bfe12``. Its ``core_clk`` can run
+at any period from 833 ps up to 10 ns, with ``reg_clk`` at 10 ns, so it also
+runs at the 909 ps of ``bfe12``. It was release 1.3.
 Release 1.4 adds spare cells and a metal-programmable revision field to its
 base layers (Spare cells and revision field of the 1,200 MHz grade), and its
 layout replaces that of release 1.3. Release 1.5 (``bfe12_1200_eco``) changes

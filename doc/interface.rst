@@ -24,7 +24,7 @@ Ports
      - 1
      -
      -
-     - core clock, 909 ps
+     - core clock, 909 ps rated, any period up to 10 ns with ``reg_clk`` at 10 ns
    * - ``reg_clk``
      - in
      - 1
@@ -294,8 +294,9 @@ Framing
 The block keeps one packet open at a time. When no packet is open, a beat with
 ``in_first`` opens one: its ``in_tbl``, its ``in_len`` and the table's local
 position are sampled on that beat and hold for the whole packet. A packet with an
-unused code is framed as if it had 16 beats. Beat k of the open packet (k = 0 for
-the first) closes it when any of the following holds:
+unused code is framed and looked up as if it had 16 beats, so beat k reads chunk
+15-k. Beat k of the open packet (k = 0 for the first) closes it when any of the
+following holds:
 
 - ``in_last`` is high
 - k = B-1
@@ -344,7 +345,9 @@ The register port runs on ``reg_clk``. The requester raises ``cfg_req`` with
 ``cfg_rdata`` carries the read data of a read, and it is zero in every other
 cycle. A new access starts in any later cycle in which ``cfg_req`` is high, so the
 requester lowers ``cfg_req`` after the acknowledge unless it starts another
-access. There is no fixed latency.
+access. There is no fixed latency. A register reset ends the access in progress
+without an acknowledge. After it the requester may lower ``cfg_req``, or keep it
+high, which starts the access again once the command channel is idle.
 
 Addresses are byte addresses of 32-bit registers, and ``cfg_addr[1:0]`` is
 ignored. A read of an address that is not in the map returns zero, and a write to
@@ -592,8 +595,11 @@ Requests that meet
    * - core reset while a core-bound access is in progress
      - the access is acknowledged once. It is either acknowledged with its result
        from before the reset, or carried out again after the reset, and which of
-       the two is free. A write whose request is still high when the core leaves
-       reset is carried out again
+       the two is free. A write whose ``cfg_ack`` rises more than 3 ``core_clk``
+       cycles after ``core_rst_n`` rises is carried out again after the reset,
+       and one whose ``cfg_ack`` rises before ``core_rst_n`` rises is not, so a
+       register that the reset clears stays cleared. In between, either can
+       happen
    * - register reset while a core-bound access is in progress
      - the access is not acknowledged. The core drops it if it has not issued it,
        and completes an issued one without acknowledging it. A new access waits
@@ -642,10 +648,13 @@ either reset may be used alone.
 
 No port takes a transfer while the logic behind it is in reset. During a core
 reset ``in_ready`` and ``eg_valid`` are low, and core-bound register accesses are
-not acknowledged. During a register reset ``cfg_ack`` and ``cfg_rdata`` are low.
-After a core reset ``in_ready`` rises within 2 cycles of the end of the
+not acknowledged, except that an acknowledge that the core raised before the
+reset took effect can still reach ``cfg_ack`` in the next 3 ``reg_clk`` cycles,
+with its result from before the reset. During a register reset ``cfg_ack`` and
+``cfg_rdata`` are low. After a core reset ``in_ready`` rises within 2 cycles of the end of the
 synchronized reset. The core carries out no read and raises no acknowledge in
 the first 63 cycles after its synchronized reset ends, so that an acknowledge
 from before the reset has been taken by the register side before the core can
-change its read data. This relies on ``reg_clk`` running at its stated 10 ns. After a register reset the first access starts as soon as
-the command channel is idle.
+change its read data. This relies on ``reg_clk`` running at its stated 10 ns,
+and a longer ``core_clk`` period only lengthens that wait. After a register
+reset the first access starts as soon as the command channel is idle.
